@@ -1,0 +1,163 @@
+Plan review
+===========
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone, by working concrete cases through it. A second review of the plan
+added cases S1 to S4. Each row gives the failing case, its severity, the fix
+now in the design and the test or run that covers it. Runs named in the last
+column are runs of the top-level testbench (``+test=NAME``) unless stated
+otherwise, and the "Status" column says whether that test or run has been done.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 20 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - high
+     - Sequential IDs put local indices 0 and 1 of one bank, which share SRAM 0
+       word 0, into the read-modify-write pipeline two cycles apart. The second
+       read comes before the first write, so the second write restores the old
+       low half.
+     - The merge stage takes the word from the youngest read-modify-write in
+       flight to the same word (the write stage at distance 1, the last word
+       written at distance 2). Distance 3 cannot occur, because that read meets
+       the write on the same SRAM and waits a cycle.
+     - Bank pipeline model (fails with the distance-2 forwarding removed),
+       run ``stride``
+     - pending
+   * - R2
+     - high
+     - An update taken in the cycle of the ``FLUSH`` write sits in the hash
+       stage, which holds no credit, so a flush that waits only for credits
+       ends early and the update is lost.
+     - The flush waits until the ingress stages and crossbar heads are empty
+       and every credit is back before it sends ``cmd_flush``, and ends when
+       every bank has answered.
+     - Link protocol model, run ``flush``
+     - pending
+   * - R3
+     - medium
+     - The plan claimed that consecutive IDs at any power-of-two stride fall in
+       different banks. Offsets 31 and 32 are both in bank 4.
+     - The interface states the property that holds, for aligned groups of
+       eight.
+     - Reference model self-test over every aligned group
+     - pending
+   * - R4
+     - high
+     - An APB read during a core reset raises the bridge request and is never
+       acknowledged, so ``PREADY`` stays low. When the reset ends with the
+       request still up, the core performs an access that the APB side may
+       have ended.
+     - The core reset state crosses to ``pclk`` through a synchronizer, and the
+       APB side answers with ``PSLVERR`` from it. The core acts only on a
+       request that it has seen rise after its reset ended.
+     - Run ``core_reset``
+     - pending
+   * - R5
+     - high
+     - ``rst_n`` falls between two edges with ``upd0_valid`` high, and
+       ``upd0_ready`` stays high through the next edge, so the neighbour
+       counts a transfer that the cleared port register loses.
+     - Superseded by S1. Ready and valid close from registers one cycle before
+       the logic behind them is reset.
+     - Run ``core_reset``
+     - pending
+   * - R6
+     - high, if the two-cycle merge is used
+     - A hit on the oldest entry is merged a cycle late, and a miss in the next
+       cycle evicts that entry with the old value.
+     - The cache decides and merges in one cycle, so no merge is ever in flight
+       when a victim is chosen.
+     - Bank pipeline model, run ``cache_oldest``
+     - pending
+   * - R7
+     - medium
+     - A one-edge pulse on ``rst_n`` resets the top two cycles before the bank.
+       The bank still dequeues, the credit link brings that credit in after
+       its own reset, and the counter reads 33 against an empty queue.
+     - The core reset is held for 32 cycles, and the credit counters leave
+       reset no earlier than the bank queues.
+     - Link protocol model with reset, run ``core_reset``
+     - pending
+   * - R8
+     - medium
+     - About 810 wires cross the spine beside the crossbar. A 20 um spine
+       gives about 800 usable vertical tracks, and the reserved M6 tracks run
+       the wrong way.
+     - The spine is 30 um wide, and the long runs to rows 0 and 3 may use M7
+       over the inner banks.
+     - Top-level global route with no overflow, congestion map in the run
+       records
+     - not run yet
+   * - R9
+     - medium
+     - With bumps 50 um apart and single feed points, the top alone drops
+       about 2.5 to 2.7%, above a 2.0% share.
+     - The 3% is split as 2.5% for the top and 0.5% for the bank, with each
+       bump given as its pad footprint.
+     - Sign-off IR drop at both levels
+     - not run yet
+   * - R10
+     - medium
+     - The SRAM's abstract Liberty already gives 3.16 mW with its clock
+       running, so adding 3.5 mW would take each SRAM at 6.7 mW.
+     - The limits add 0.35 mW per SRAM, SRAM clocks are not gated, and a
+       project script fails if any SRAM reads below 3.5 mW.
+     - Bank power run and the SRAM power script
+     - not run yet
+   * - R11
+     - low
+     - The die height added up to 644 um, not 640, and the 250 um distance is
+       the middle of the end banks' port edge.
+     - Figures corrected.
+     - The floorplan scripts report the real outline
+     - pending
+   * - S1
+     - high
+     - Only this engine is reset during a drain, with ``rst_n`` falling 300 ps
+       before an edge. If the synchronizer output gated ``drn_valid``
+       directly, the output would change inside the DMA's input window.
+     - The assertion is resynchronized through two more ``clk`` flops, ready
+       and valid are cleared in their own registers at a clock edge, and the
+       logic behind them is reset one cycle later. No output is gated
+       asynchronously.
+     - Run ``core_reset`` (ready and valid change only after ``clk`` edges,
+       no handshake while in reset)
+     - pending
+   * - S2
+     - high
+     - ``presetn`` falls just before the ``pclk`` edge that loads a ``WINDOW``
+       write into the bridge. With an asynchronous assertion, some address and
+       data flops clear while the request flop still loads 1, and the core
+       performs a corrupted write.
+     - The APB reset is asserted and released through ``pclk`` registers, so
+       every APB-side flop is reset at one edge.
+     - Run ``apb_reset`` (the register holds the old or the new value, never a
+       mix)
+     - pending
+   * - S3
+     - medium
+     - No command or transition entered the run state, so software, model and
+       RTL could each pick a different reading.
+     - A ``RUN`` command, accepted only in ``IDLE``, is the only way into the
+       run state. Reset, ``INIT``, ``FLUSH`` and ``DRAIN`` leave ingress
+       closed.
+     - Runs ``drain`` (a pass continued after a drain without clear) and
+       ``flush`` (commands in wrong states)
+     - pending
+   * - S4
+     - medium
+     - A core reset lands after the APB side has sampled the acknowledge of a
+       read, and clears the read data register before it is used.
+     - The core-side read data register has no reset and is loaded only when
+       the core serves a new request.
+     - Run ``core_reset`` (a read overlapping the reset returns the old value
+       or ``PSLVERR``)
+     - pending

@@ -213,8 +213,10 @@ state. Reset, ``INIT``, ``FLUSH`` and ``DRAIN`` all leave ingress closed.
      - Sets the six event counters to zero
 
 A command written in a state that does not accept it, or a ``CMD`` write with
-more than one bit set, does nothing and sets ``STATUS.ERR``. A write of zero
-to ``CMD`` does nothing. A write to ``CTRL``, ``WINDOW`` or ``INIT_VALUE``
+more than one of bits ``[4:0]`` set, does nothing and sets ``STATUS.ERR``.
+Bits ``[31:5]`` of ``CMD`` are ignored, and a write with none of bits ``[4:0]``
+set does nothing. Every error comes from an APB write, and only one access is
+served at a time, so setting and clearing ``ERR`` never meet in one cycle. A write to ``CTRL``, ``WINDOW`` or ``INIT_VALUE``
 outside ``IDLE`` is ignored and sets ``STATUS.ERR``.
 
 A pass runs as ``INIT``, ``RUN``, updates, ``FLUSH``, ``DRAIN``. A pass that is
@@ -299,11 +301,16 @@ and ignore writes.
      - 0
      - Words taken at the drain port
 
+``CTRL``, ``WINDOW``, ``INIT_VALUE``, ``STATUS`` and the counters live in the
+core clock domain. A core reset returns them to their reset values, and an
+APB reset leaves them alone.
+
 Counters are 32 bits and wrap. Writes to read-only registers are ignored and
 complete without error. An access to any other address completes with
 ``PSLVERR`` and read data 0. Every update that is taken in the window either
 merges into a cache entry or reaches the SRAMs in exactly one read-modify-write,
-so after a flush ``ACCEPTED = MERGED + RMW`` when all three started at zero.
+so after a flush ``ACCEPTED = MERGED + RMW`` when the counters were last
+cleared in ``IDLE``.
 
 Every access takes a handshake with the core clock domain, so ``PREADY`` is
 low for a few ``pclk`` cycles before it completes. Reads of counters return a
@@ -313,7 +320,11 @@ Update ingress
 --------------
 
 In ``RUN`` each port takes one update per cycle while ``updN_ready`` is high.
-Outside ``RUN`` every ``updN_ready`` is low. An update whose window does not
+Outside ``RUN`` every ``updN_ready`` is low. A command takes effect in the core
+in some cycle c, and ``updN_ready`` follows in cycle c+1, because it comes
+from a register. So a ``RUN`` opens the ports one cycle after the state reads
+``RUN``, and after a ``FLUSH`` one more update per port can be taken, at the
+edge that ends cycle c. Such an update is applied before the flush ends. An update whose window does not
 match is taken, counted in ``DROPPED`` and discarded. Ready also falls when the
 engine runs out of room, which on uniformly random IDs at all four ports
 still leaves at least 3.0 updates taken per cycle on average. Four updates
@@ -404,7 +415,8 @@ Where requests meet
      - Both are taken and applied, in a free order
    * - Two crossbar heads address one bank in one cycle
      - Round-robin arbitration per bank picks one, the other waits in its head
-       (head-of-line blocking), and ``STALL`` counts the cycle
+       (head-of-line blocking), and ``STALL`` counts the cycle. A head that
+       waits for a credit of its bank counts in ``STALL`` as well
    * - Two updates to one SRAM word are in the read-modify-write pipeline
      - Both are applied. The later read takes the word from the earlier one in
        flight, whatever their distance

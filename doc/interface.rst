@@ -379,7 +379,10 @@ only at a clock edge. The logic behind the ports is reset one cycle after they
 close, so a word taken at the last edge before they close meets logic that is
 not yet in reset. The internal reset is held for at least 32 cycles after
 ``rst_n`` rises, so a pulse of any width resets the whole engine, banks
-included. Reset returns every register and counter to its reset value and the
+included. The banks get the reset through a fixed chain of registers, and the
+top's control, credit counters and every register fed by the banks leave
+reset together with the banks, so no command reaches a bank that is still in
+reset. The core counts as in reset until that moment. Reset returns every register and counter to its reset value and the
 engine to ``IDLE``, and loses every update in flight. The SRAM contents are
 kept but are not defined for the next pass, which must start with ``INIT``.
 A reset of the core alone does not reset the APB side.

@@ -1,0 +1,97 @@
+// Drain buffer and port register at the north edge
+//
+// Words arrive from the spine in order and wait in a small buffer until the
+// port register is free. The sequencer at the spine centre never issues more
+// words than the buffer and the port register can hold together, so a write
+// never finds the buffer full.
+module vue_drain_output #(
+  parameter int ENTRIES = 20
+) (
+  input  logic        clk,
+  input  logic        scan_en,
+  input  logic        reset,
+  input  logic        port_close,
+  input  logic        in_valid,
+  input  logic [63:0] in_data,
+  output logic        drn_valid,
+  input  logic        drn_ready,
+  output logic [63:0] drn_data,
+  output logic        taken
+);
+
+  localparam int POINTER_BITS = $clog2(ENTRIES);
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+
+  logic [ENTRIES-1:0][63:0] entry;
+  logic [ENTRIES-1:0]       entry_clk;
+  logic [POINTER_BITS-1:0]  write_pointer;
+  logic [POINTER_BITS-1:0]  read_pointer;
+  logic [COUNT_BITS-1:0]    count;
+  logic                     load;
+
+  // Buffer entries
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic [63:0] data;
+
+    vue_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (in_valid && write_pointer == POINTER_BITS'(e)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      data <= in_data;
+    end
+
+    assign entry[e] = data;
+  end
+
+  assign load = count != '0 && (!drn_valid || drn_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (in_valid) begin
+        write_pointer <= write_pointer == POINTER_BITS'(ENTRIES - 1) ? '0 : write_pointer + 1'b1;
+      end
+      if (load) begin
+        read_pointer <= read_pointer == POINTER_BITS'(ENTRIES - 1) ? '0 : read_pointer + 1'b1;
+      end
+      if (in_valid && !load) begin
+        count <= count + 1'b1;
+      end else if (load && !in_valid) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // Port register
+  always_ff @(posedge clk) begin
+    if (reset || port_close) begin
+      drn_valid <= 1'b0;
+    end else if (load) begin
+      drn_valid <= 1'b1;
+    end else if (drn_ready) begin
+      drn_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      drn_data <= entry[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= drn_valid && drn_ready;
+    end
+  end
+
+endmodule

@@ -1,0 +1,27 @@
+# Top level: implementation side of the sign-off configuration
+include = "signoff/vue.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/vue/results/asap7/vue/base/1_2_yosys.v"
+odb = "build/vue/results/asap7/vue/base/6_final.odb"
+gds = "build/vue/results/asap7/vue/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/vue/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/vue/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

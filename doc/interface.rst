@@ -305,9 +305,13 @@ and ignore writes.
 core clock domain. A core reset returns them to their reset values, and an
 APB reset leaves them alone.
 
-Counters are 32 bits and wrap. Writes to read-only registers are ignored and
+Counters are 32 bits and wrap. They count each event two to three cycles
+after it happens, so ``CLEAR_COUNTERS`` also discards the events of the last
+three cycles that have not reached the counters yet. Writes to read-only registers are ignored and
 complete without error. An access to any other address completes with
-``PSLVERR`` and read data 0. Every update that is taken in the window either
+``PSLVERR`` and read data 0, and does not set ``STATUS.ERR``. Every access
+that ends with ``PSLVERR`` returns read data 0, and the read data of a write
+is not specified. Every update that is taken in the window either
 merges into a cache entry or reaches the SRAMs in exactly one read-modify-write,
 so after a flush ``ACCEPTED = MERGED + RMW`` when the counters were last
 cleared in ``IDLE``.
@@ -365,7 +369,8 @@ properties of window offsets ``2k`` (bits ``[31:0]``) and ``2k+1`` (bits
 ``[63:32]``). ``drn_valid`` stays high with stable data until the word is
 taken, and the DMA may hold ``drn_ready`` low for any time. With
 ``CTRL.CLEAR`` set, every property is ``INIT_VALUE`` once the drain has ended.
-The drain ends, and the engine returns to ``IDLE``, when word 8,191 is taken.
+The drain ends, and the engine returns to ``IDLE``, a few cycles after word
+8,191 is taken.
 
 Resets
 ------
@@ -373,8 +378,9 @@ Resets
 The two clock domains are reset apart.
 
 Core reset (``rst_n``). ``rst_n`` is taken asynchronously and released
-through a synchronizer. From the third rising edge of ``clk`` after ``rst_n``
-falls, at the latest, ``updN_ready`` and ``drn_valid`` are low, and they fall
+through a synchronizer. A transfer can still complete at the first three
+rising edges of ``clk`` after ``rst_n`` falls, and none after that, because
+``updN_ready`` and ``drn_valid`` are low from the third edge on. They fall
 only at a clock edge. The logic behind the ports is reset one cycle after they
 close, so a word taken at the last edge before they close meets logic that is
 not yet in reset. The internal reset is held for at least 32 cycles after
@@ -382,7 +388,8 @@ not yet in reset. The internal reset is held for at least 32 cycles after
 included. The banks get the reset through a fixed chain of registers, and the
 top's control, credit counters and every register fed by the banks leave
 reset together with the banks, so no command reaches a bank that is still in
-reset. The core counts as in reset until that moment. Reset returns every register and counter to its reset value and the
+reset. The core counts as in reset until that moment, which comes 36 to 40
+cycles after ``rst_n`` rises. Reset returns every register and counter to its reset value and the
 engine to ``IDLE``, and loses every update in flight. The SRAM contents are
 kept but are not defined for the next pass, which must start with ``INIT``.
 A reset of the core alone does not reset the APB side.
@@ -390,7 +397,8 @@ A reset of the core alone does not reset the APB side.
 APB reset (``presetn``). Both the assertion and the release of ``presetn``
 reach the APB-side logic through ``pclk`` registers, so all of that logic is
 reset at the same edge. ``apb_pready`` and ``apb_pslverr`` are low while the
-APB side is in reset. The core keeps running. An access that the reset cuts
+APB side is in reset. An access whose setup phase begins while the APB side
+is still in reset waits and then completes normally. The core keeps running. An access that the reset cuts
 off is either performed whole by the core or not at all. It is never
 performed with part of its address or data.
 

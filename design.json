@@ -65,7 +65,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 13,
+    "seconds": 22,
     "plusargs": [
       "+test=workload",
       "+test=peak",
@@ -75,7 +75,9 @@
       "+test=flush",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=cache_oldest"
+      "+test=cache_oldest",
+      "+test=saturate",
+      "+test=fairness"
     ]
   },
   "spec": "doc/interface.rst",

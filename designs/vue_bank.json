@@ -54,7 +54,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 13,
+    "seconds": 22,
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
@@ -65,7 +65,9 @@
       "+test=flush",
       "+test=core_reset",
       "+test=apb_reset",
-      "+test=cache_oldest"
+      "+test=cache_oldest",
+      "+test=saturate",
+      "+test=fairness"
     ]
   },
   "spec": "doc/interface.rst",

@@ -452,7 +452,7 @@ Where requests meet
 Bank partition ``vue_bank``
 ---------------------------
 
-Each bank holds a queue of ``QUEUE_DEPTH`` updates (32), a write-combining cache
+Each bank holds a queue of ``QUEUE_DEPTH`` updates (40), a write-combining cache
 of 16 entries and a read-modify-write pipeline over four ``fakeram_256x64``
 SRAMs. Every port is registered inside the bank next to its pin, and every
 port is driven or sampled by a register on the top side as well.

@@ -25,3 +25,71 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Port budgets, revision 1
+# A top-side link register stands beside every pin, so each input arrives
+# between 30 and 80 ps after the mean clock edge, and each output has 50 ps
+# to go with no hold credit for the wire.
+[[timing.port]]
+name = "req*"
+modes = ["func"]
+input_ns = [0.030, 0.080]
+output_ns = [-0.010, 0.050]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.030, 0.080]
+
+[[timing.port]]
+name = "cfg*"
+modes = ["func"]
+input_ns = [0.030, 0.080]
+
+[[timing.port]]
+name = "cmd*"
+modes = ["func"]
+input_ns = [0.030, 0.080]
+
+[[timing.port]]
+name = "sts*"
+modes = ["func"]
+output_ns = [-0.010, 0.050]
+
+[[timing.port]]
+name = "drn*"
+modes = ["func"]
+input_ns = [0.030, 0.080]
+output_ns = [-0.010, 0.050]
+
+# Scan ports in functional mode, at half the core period
+[[timing.port]]
+name = "scan*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Scan shift: half of the shift period on every port
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# Drivers and loads at every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5.0
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the bank has no reset synchronizer or clock mux for test mode to bypass, and the port is kept for the interface"
+
+# The bank's own bench, on its ports alone
+[[extra_bench]]
+top = "vue_bank_tb"
+files = ["tb/vue_bank_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=random", "+test=flush", "+test=min_close", "+test=queue_full", "+test=cache_order"]

@@ -6,7 +6,8 @@ plan alone, by working concrete cases through it. A second review of the plan
 added cases S1 to S4. Each row gives the failing case, its severity, the fix
 now in the design and the test or run that covers it. Runs named in the last
 column are runs of the top-level testbench (``+test=NAME``) unless stated
-otherwise, and the "Status" column says whether that test or run has been done.
+otherwise. The "Status" column gives the result of that test or run on the
+current design, or says that it has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
        the write on the same SRAM and waits a cycle.
      - Bank pipeline model (fails with the distance-2 forwarding removed),
        run ``stride``
-     - pending
+     - passes (model, bench)
    * - R2
      - high
      - An update taken in the cycle of the ``FLUSH`` write sits in the hash
@@ -40,7 +41,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
        and every credit is back before it sends ``cmd_flush``, and ends when
        every bank has answered.
      - Link protocol model, run ``flush``
-     - pending
+     - passes (model, bench)
    * - R3
      - medium
      - The plan claimed that consecutive IDs at any power-of-two stride fall in
@@ -48,7 +49,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
      - The interface states the property that holds, for aligned groups of
        eight.
      - Reference model self-test over every aligned group
-     - pending
+     - passes
    * - R4
      - high
      - An APB read during a core reset raises the bridge request and is never
@@ -59,7 +60,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
        APB side answers with ``PSLVERR`` from it. The core acts only on a
        request that it has seen rise after its reset ended.
      - Run ``core_reset``
-     - pending
+     - passes
    * - R5
      - high
      - ``rst_n`` falls between two edges with ``upd0_valid`` high, and
@@ -68,7 +69,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
      - Superseded by S1. Ready and valid close from registers one cycle before
        the logic behind them is reset.
      - Run ``core_reset``
-     - pending
+     - passes
    * - R6
      - high, if the two-cycle merge is used
      - A hit on the oldest entry is merged a cycle late, and a miss in the next
@@ -76,7 +77,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
      - The cache decides and merges in one cycle, so no merge is ever in flight
        when a victim is chosen.
      - Bank pipeline model, run ``cache_oldest``
-     - pending
+     - passes (model, bench)
    * - R7
      - medium
      - A one-edge pulse on ``rst_n`` resets the top two cycles before the bank.
@@ -85,7 +86,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
      - The core reset is held for 32 cycles, and the credit counters leave
        reset no earlier than the bank queues.
      - Link protocol model with reset, run ``core_reset``
-     - pending
+     - passes (model, bench)
    * - R8
      - medium
      - About 810 wires cross the spine beside the crossbar. A 20 um spine
@@ -130,7 +131,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
        asynchronously.
      - Run ``core_reset`` (ready and valid change only after ``clk`` edges,
        no handshake while in reset)
-     - pending
+     - passes
    * - S2
      - high
      - ``presetn`` falls just before the ``pclk`` edge that loads a ``WINDOW``
@@ -141,7 +142,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
        every APB-side flop is reset at one edge.
      - Run ``apb_reset`` (the register holds the old or the new value, never a
        mix)
-     - pending
+     - passes
    * - S3
      - medium
      - No command or transition entered the run state, so software, model and
@@ -151,7 +152,7 @@ otherwise, and the "Status" column says whether that test or run has been done.
        closed.
      - Runs ``drain`` (a pass continued after a drain without clear) and
        ``flush`` (commands in wrong states)
-     - pending
+     - passes
    * - S4
      - medium
      - A core reset lands after the APB side has sampled the acknowledge of a
@@ -160,4 +161,4 @@ otherwise, and the "Status" column says whether that test or run has been done.
        the core serves a new request.
      - Run ``core_reset`` (a read overlapping the reset returns the old value
        or ``PSLVERR``)
-     - pending
+     - passes

@@ -1,0 +1,92 @@
+# vue on OpenROAD-flow-scripts: make top-synth, top-floorplan, top-place ...
+#
+# The bank is a macro here, read from its placed abstract (TOP_BANK_VIEWS).
+# Each stage keeps the content hashes of its inputs beside its results. When
+# they match, the results only get fresh dates, so that a new checkout does not
+# rebuild them; when they differ, the stage and every later one are redone.
+
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+TOP_VARIANT ?= base
+TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/vue_bank/results/asap7/vue_bank/base
+
+TOP_WORK = $(TOP_ROOT)/build/vue
+TOP_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_VARIANT)
+TOP_REPORTS = $(TOP_WORK)/reports/asap7/vue/$(TOP_VARIANT)
+TOP_CONFIG = $(TOP_ROOT)/flow/vue/config.mk
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has
+# no scan twin, and ICG and SDF cells enter only by the RTL and the scan swap.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOW_VARIANT=$(TOP_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(TOP_DONT_USE)' \
+  TOP_BANK_VIEWS=$(abspath $(TOP_BANK_VIEWS)) \
+  $(if $(TOP_RTL_DIR),TOP_RTL_DIR=$(abspath $(TOP_RTL_DIR)))
+
+# Stage inputs
+TOP_BANK_FILES = $(addprefix $(abspath $(TOP_BANK_VIEWS))/,vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib)
+TOP_RTL_FILES = $(shell $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
+TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_BANK_FILES) constraints/vue/func.sdc flow/vue/config.mk flow/vue.mk
+TOP_FLOORPLAN_INPUTS = $(sort $(wildcard $(TOP_ROOT)/flow/lib/*.tcl)) flow/vue/floorplan.tcl flow/vue/scan.tcl flow/vue/pdn.tcl flow/vue/wire_rc.tcl
+TOP_PLACE_INPUTS = flow/vue/regions.tcl
+TOP_CTS_INPUTS = flow/vue/cts.tcl
+TOP_ROUTE_INPUTS =
+TOP_FINAL_INPUTS = constraints/vue/shift.sdc
+
+TOP_TOOLS = $$$$(yosys -V | head -1); $$$$(openroad -version 2>/dev/null | head -1); dont_use $(TOP_DONT_USE)
+
+# A missing bank view stops the flow here, before ORFS reads an empty path.
+.PHONY: top-views
+top-views:
+	@for view in $(TOP_BANK_FILES); do \
+	  [ -s $$view ] || { echo "top-views: no bank view $$view (set TOP_BANK_VIEWS)"; exit 1; }; \
+	done
+
+# $(1) stage, $(2) stage before it, $(3) its inputs, $(4) ORFS target,
+# $(5) ORFS clean target, $(6) results to refresh, $(7) result that must exist.
+# Inputs are hashed by their paths inside the checkout, so that a checkout
+# elsewhere finds the same hashes.
+define top_stage
+.PHONY: top-$(1)
+top-$(1): $(if $(2),top-$(2),top-views)
+	@mkdir -p $(TOP_RESULTS)
+	@{ echo "tools: $(TOP_TOOLS)"; \
+	   $(if $(2),cat $(TOP_RESULTS)/top-$(2).sha256;) \
+	   cd $(TOP_ROOT) && $$(if $$(strip $(3)),sha256sum $$(patsubst $(TOP_ROOT)/%,%,$(3));) true; \
+	 } > $(TOP_RESULTS)/top-$(1).sha256.new
+	@cd $(TOP_RESULTS) && \
+	if [ -f $(7) ] && cmp -s top-$(1).sha256.new top-$(1).sha256; then \
+	  touch $$$$(ls -d $(6) 2>/dev/null) && rm top-$(1).sha256.new && \
+	  echo "top-$(1): inputs unchanged, results kept"; \
+	else \
+	  rm -f top-$(1).sha256 && \
+	  $(TOP_ORFS) $(5) && $(TOP_ORFS) $(4) && \
+	  mv top-$(1).sha256.new top-$(1).sha256; \
+	fi
+endef
+
+$(eval $(call top_stage,synth,,$$(TOP_SYNTH_INPUTS),synth,clean_synth,1_* clock_period.txt mem*.json,1_synth.odb))
+$(eval $(call top_stage,floorplan,synth,$$(TOP_FLOORPLAN_INPUTS),floorplan,clean_floorplan,2_*,2_floorplan.odb))
+$(eval $(call top_stage,place,floorplan,$$(TOP_PLACE_INPUTS),place,clean_place,3_*,3_place.odb))
+$(eval $(call top_stage,cts,place,$$(TOP_CTS_INPUTS),cts,clean_cts,4_*,4_cts.odb))
+$(eval $(call top_stage,route,cts,$$(TOP_ROUTE_INPUTS),route,clean_route,5_*,5_route.odb))
+$(eval $(call top_stage,final,route,$$(TOP_FINAL_INPUTS),finish,clean_finish,6_*,6_final.odb))
+
+# Floorplan targets of the placed top
+.PHONY: top-check-floorplan
+top-check-floorplan: top-place
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb \
+	TOP_MAX_ROUTING_LAYER=$$($(TOP_ORFS) print-MAX_ROUTING_LAYER | sed -n 's/^MAX_ROUTING_LAYER: //p') \
+	openroad -no_init -exit -threads $(NUM_CORES) $(TOP_ROOT)/scripts/check_top_floorplan.tcl
+
+# Bump feed points for the sign-off configuration
+.PHONY: top-power-sources
+top-power-sources: top-floorplan
+	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb \
+	TOP_BUMP_PITCH=$$($(TOP_ORFS) print-TOP_BUMP_PITCH | sed -n 's/^TOP_BUMP_PITCH: //p') \
+	TOP_BUMP_PAD=$$($(TOP_ORFS) print-TOP_BUMP_PAD | sed -n 's/^TOP_BUMP_PAD: //p') \
+	TOP_SOURCES=$(TOP_WORK)/power_sources.toml \
+	openroad -no_init -exit $(TOP_ROOT)/scripts/top_power_sources.tcl

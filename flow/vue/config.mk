@@ -1,0 +1,94 @@
+# vue design configuration for OpenROAD-flow-scripts
+
+export DESIGN_NAME = vue
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_RTL_DIR ?= $(PROJECT_ROOT)/rtl
+FLOW_LIB = $(PROJECT_ROOT)/flow/lib
+TOP_FLOW = $(PROJECT_ROOT)/flow/vue
+
+# Bank views from the bank's flow, placed abstract, one Liberty file a corner
+TOP_BANK_VIEWS ?= $(PROJECT_ROOT)/build/vue_bank/results/asap7/vue_bank/base
+export BANK_LEF = $(TOP_BANK_VIEWS)/vue_bank.lef
+export BANK_SLOW_LIB = $(TOP_BANK_VIEWS)/vue_bank_slow.lib
+export BANK_FAST_LIB = $(TOP_BANK_VIEWS)/vue_bank_fast.lib
+
+# Synthesis
+# The bank's own sources stay out: it is a macro here, taken from its Liberty.
+TOP_BANK_SOURCES = $(filter-out $(TOP_RTL_DIR)/vue_bank_link.sv, \
+                     $(wildcard $(TOP_RTL_DIR)/vue_bank*.sv)) $(TOP_RTL_DIR)/vue_sram.sv
+export VERILOG_FILES = $(TOP_RTL_DIR)/vue_pkg.sv \
+                       $(filter-out $(TOP_RTL_DIR)/vue_pkg.sv $(TOP_BANK_SOURCES), \
+                         $(sort $(wildcard $(TOP_RTL_DIR)/*.sv)))
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = vue_bank
+
+# Flat synthesis would merge the eight banks' link registers wherever they
+# carry the same signal (reset, commands, drain request, configuration), and
+# one copy would then drive all eight banks. Each link keeps its own module,
+# under the name that the front end gives each instance.
+export SYNTH_KEEP_MODULES = $(foreach bank,0 1 2 3 4 5 6 7,vue_bank_link$$vue.u_link$(bank))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vue/func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+export ADDITIONAL_LEFS = $(BANK_LEF)
+export ADDITIONAL_LIBS = $(BANK_SLOW_LIB)
+
+# Timing corners for every stage after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_FAST_LIB)
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/wire_rc.tcl
+
+# The flow times the shift paths too, so the SDC leaves scan_en and scan_mode free.
+export FLOW_TEST_INPUTS_FREE = 1
+
+# Floorplan
+# The die follows from the bank's size: two banks and the spine wide, the
+# south strip, four banks, three channels and the north strip tall.
+export TOP_SPINE = 30
+export TOP_SOUTH_STRIP = 30
+export TOP_NORTH_STRIP = 20
+export TOP_CHANNEL = 6
+TOP_OUTLINE = tclsh $(FLOW_LIB)/top_outline.tcl $(BANK_LEF) $(TOP_SPINE) $(TOP_SOUTH_STRIP) $(TOP_NORTH_STRIP) $(TOP_CHANNEL)
+export DIE_AREA := $(shell $(TOP_OUTLINE) die 2>/dev/null)
+export CORE_AREA := $(shell $(TOP_OUTLINE) core 2>/dev/null)
+export MAX_ROUTING_LAYER = M7
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# Power grid
+# Each rail has bumps on a 50 um grid, VSS half a pitch off VDD in both axes.
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export TOP_BUMP_PITCH = 50
+export TOP_BUMP_PAD = 16
+
+# Placement
+export PLACE_DENSITY = 0.45
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
+
+# With the fences, the placer's stock step (1.05) diverged (GPL-0307) once
+# routability inflated the cells. A smaller step converges.
+export MAX_PLACE_STEP_COEF = 1.02
+
+# Timing repair drops buffers along the nets' straight runs, some over a bank.
+# Legalizing moves them to the nearest free row, up to half a bank and a link
+# fence away.
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
+
+# The detailed placement optimizer moves some fenced flops out of their fence
+# (DPL-0008), so it stays off.
+export ENABLE_DPO = 0
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
+export TOP_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

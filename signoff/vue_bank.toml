@@ -27,9 +27,9 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 # Port budgets, revision 1
-# A top-side link register stands beside every pin, so each input arrives
-# between 30 and 80 ps after the mean clock edge, and each output has 50 ps
-# to go with no hold credit for the wire.
+# A top-side link register stands beside every pin, so each input arrives 30
+# to 80 ps after the mean clock edge, and each output leaves 50 ps for the
+# outside path and holds for 10 ps after the edge.
 [[timing.port]]
 name = "req*"
 modes = ["func"]

@@ -1,0 +1,157 @@
+# vue_bank implementation with OpenROAD-flow-scripts
+
+BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+BANK_VARIANT ?= base
+
+BANK_WORK = $(BANK_ROOT)/build/vue_bank
+BANK_RESULTS = $(BANK_WORK)/results/asap7/vue_bank/$(BANK_VARIANT)
+BANK_REPORTS = $(BANK_WORK)/reports/asap7/vue_bank/$(BANK_VARIANT)
+BANK_LOGS = $(BANK_WORK)/logs/asap7/vue_bank/$(BANK_VARIANT)
+BANK_CONFIG = $(BANK_ROOT)/flow/vue_bank/config.mk
+
+# The platform sets its own list, so ours goes on the command line. DFFHQx4 has
+# no scan twin, and ICG and SDF cells enter only by the RTL and the scan swap.
+BANK_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_WORK) FLOW_VARIANT=$(BANK_VARIANT) \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(BANK_DONT_USE)' \
+  $(if $(BANK_RTL_DIR),BANK_RTL_DIR=$(abspath $(BANK_RTL_DIR)))
+
+# Stage inputs
+BANK_RTL_FILES = $(patsubst $(BANK_ROOT)/%,%,$(shell $(BANK_ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p'))
+BANK_SYNTH_INPUTS = $(BANK_RTL_FILES) constraints/vue_bank/func.sdc flow/vue_bank/config.mk flow/vue_bank.mk
+BANK_FLOORPLAN_INPUTS = flow/vue_bank/outline.tcl flow/lib/scan_flops.tcl flow/lib/wire_rc.tcl flow/vue_bank/floorplan.tcl flow/vue_bank/pdn.tcl
+BANK_PLACE_INPUTS = flow/vue_bank/place.tcl
+BANK_CTS_INPUTS = flow/vue_bank/cts.tcl
+BANK_ROUTE_INPUTS =
+BANK_FINAL_INPUTS =
+
+BANK_TOOLS = $$(yosys -V | head -1); $$(openroad -version 2>/dev/null | head -1); dont_use $(BANK_DONT_USE)
+
+# Stages
+# Each stage keeps the content hashes of its inputs, with those of the stage
+# before it, beside its results. A checkout is laid anew with new dates, so
+# when the hashes match the results only get fresh dates, and ORFS takes them
+# as up to date. When they differ, the stage is cleaned and run again, and so
+# is every later one.
+# $(1) stage, $(2) stage before it, $(3) its inputs, $(4) ORFS target,
+# $(5) ORFS clean target, $(6) results to refresh, $(7) result that must exist
+define bank_stage
+.PHONY: bank-$(1)
+bank-$(1): $(if $(2),bank-$(2))
+	@mkdir -p $(BANK_RESULTS)
+	@{ echo "tools: $$(BANK_TOOLS)"; \
+	   $(if $(2),cat $(BANK_RESULTS)/bank-$(2).sha256;) \
+	   cd $(BANK_ROOT) && $$(if $$(strip $(3)),sha256sum $(3);) true; \
+	 } > $(BANK_RESULTS)/bank-$(1).sha256.new
+	@cd $(BANK_RESULTS) && \
+	if [ -f $(7) ] && cmp -s bank-$(1).sha256.new bank-$(1).sha256; then \
+	  touch $$$$(ls -d $(6) 2>/dev/null) && rm bank-$(1).sha256.new && \
+	  echo "bank-$(1): inputs unchanged, results kept"; \
+	else \
+	  rm -f bank-$(1).sha256 && \
+	  $(BANK_ORFS) $(5) && $(BANK_ORFS) $(4) && \
+	  mv bank-$(1).sha256.new bank-$(1).sha256; \
+	fi
+endef
+
+$(eval $(call bank_stage,synth,,$$(BANK_SYNTH_INPUTS),synth,clean_synth,1_* clock_period.txt mem*.json,1_synth.odb))
+$(eval $(call bank_stage,floorplan,synth,$$(BANK_FLOORPLAN_INPUTS),floorplan,clean_floorplan,2_*,2_floorplan.odb))
+$(eval $(call bank_stage,place,floorplan,$$(BANK_PLACE_INPUTS),place,clean_place,3_*,3_place.odb))
+$(eval $(call bank_stage,cts,place,$$(BANK_CTS_INPUTS),cts,clean_cts,4_*,4_cts.odb))
+$(eval $(call bank_stage,route,cts,$$(BANK_ROUTE_INPUTS),route,clean_route,5_*,5_route.odb))
+$(eval $(call bank_stage,final,route,$$(BANK_FINAL_INPUTS),finish,clean_finish,6_*,6_final.odb))
+
+# Reports
+.PHONY: bank-synth-report bank-place-report
+bank-synth-report: bank-synth
+	$(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/lib/stage_report.tcl \
+	  REPORT_STAGE=1_synth RUN_LOG_NAME_STEM=1_synth_summary
+	@echo "Summary $(BANK_REPORTS)/1_synth_summary.rpt"
+
+bank-place-report: bank-place
+	QT_QPA_PLATFORM=offscreen $(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/lib/stage_report.tcl \
+	  REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_summary
+	@echo "Summary $(BANK_REPORTS)/3_place_summary.rpt, picture $(BANK_REPORTS)/3_place.png"
+
+# Floorplan and scan targets
+BANK_CHECK = BANK_FLOORPLAN_DB=$(BANK_RESULTS)/2_floorplan.odb \
+  openroad -no_splash -exit -threads 1 $(BANK_ROOT)/scripts/check_bank_floorplan.tcl
+
+.PHONY: bank-check-floorplan bank-check-floorplan-faults
+bank-check-floorplan: bank-place
+	BANK_PLACED_DB=$(BANK_RESULTS)/3_place.odb $(BANK_CHECK)
+
+# A copy with a turned SRAM, a pin off the east edge, a plain flop, a die off
+# the grid and too few scan chains must fail on each of these items.
+bank-check-floorplan-faults: bank-place
+	mkdir -p $(BANK_WORK)/check $(BANK_REPORTS)
+	BANK_PLACED_DB=$(BANK_RESULTS)/3_place.odb BANK_FAULTY_DB=$(BANK_WORK)/check/faulty_place.odb \
+	  openroad -no_splash -exit -threads 1 $(BANK_ROOT)/tests/cases/bank_floorplan_faults.tcl
+	! BANK_PLACED_DB=$(BANK_WORK)/check/faulty_place.odb \
+	  BANK_PACKAGE=$(BANK_ROOT)/tests/cases/bank_pkg_two_chains.sv \
+	  $(BANK_CHECK) > $(BANK_REPORTS)/check_bank_floorplan_faults.log
+	cd $(BANK_REPORTS) && for miss in "sram orientation" "pins on the east edge" "scan flops" \
+	  "outline" "scan chain length" "scan ports"; do grep -q "^FAIL $$miss:" check_bank_floorplan_faults.log || \
+	  { echo "check_bank_floorplan passed $$miss on the faulty copy"; exit 1; }; done
+	@echo "check_bank_floorplan failed the faulty copy as it should"
+
+# Abstract views for the top
+# generate_abstract writes the LEF that the views start from. Its own Liberty
+# comes from the flow's SDC, with the clock driver, and from both corners in
+# one session, which gives the fast view slow delays, so it is removed. Each
+# corner's view is written in a session of its own.
+BANK_VIEWS = $(BANK_WORK)/views
+BANK_VIEW_SOURCE = 3_place
+BANK_VIEW_RUN = $(BANK_ORFS) run ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) BANK_VIEWS=$(BANK_VIEWS)
+
+.PHONY: bank-views
+bank-views: bank-place
+	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE)
+	rm -f $(BANK_RESULTS)/vue_bank_*.lib
+	$(BANK_VIEW_RUN) RUN_SCRIPT=$(BANK_ROOT)/flow/vue_bank/abstract.tcl RUN_LOG_NAME_STEM=views_lef
+	for corner in slow fast; do \
+	  $(BANK_VIEW_RUN) RUN_SCRIPT=$(BANK_ROOT)/flow/vue_bank/views.tcl CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	@echo "Views in $(BANK_VIEWS): vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib"
+
+# Placed database for CI
+# Constraints as read, macro placement and supply pins. Only the functional
+# mode is read here. In shift mode OpenSTA passes no edge through a clock gate
+# whose SE is held at 1, so every register behind a gate would read as
+# unclocked, and the early sign-off, which times them, judges that mode.
+BANK_CHECK_PLACED = $(BANK_ORFS) run RUN_SCRIPT=$(BANK_ROOT)/flow/vue_bank/check_placed.tcl CORNERS=slow
+
+.PHONY: bank-check-placed bank-check-placed-faults
+bank-check-placed: bank-place
+	$(BANK_CHECK_PLACED) RUN_LOG_NAME_STEM=check_placed
+
+# A copy with an unclocked flop, overlapping SRAMs, a cell off its site, an
+# open supply pin and a stray supply shape, read with an SDC that names a
+# missing port, must fail on each of these items.
+bank-check-placed-faults: bank-place
+	mkdir -p $(BANK_WORK)/check
+	BANK_PLACED_DB=$(BANK_RESULTS)/3_place.odb BANK_FAULTY_DB=$(BANK_WORK)/check/faulty_placed.odb \
+	  openroad -no_splash -exit -threads 1 $(BANK_ROOT)/tests/cases/bank_placed_faults.tcl
+	! $(BANK_CHECK_PLACED) BANK_PLACED_DB=$(BANK_WORK)/check/faulty_placed.odb \
+	  BANK_SDC=$(BANK_ROOT)/tests/cases/bank_unmatched.sdc RUN_LOG_NAME_STEM=check_placed_faults
+	cd $(BANK_LOGS) && for miss in "sdc objects" "constrained" "macros" "cell placement" \
+	  "supply pins" "grid VDD"; do grep -q "^FAIL $$miss:" check_placed_faults.log || \
+	  { echo "check_placed passed $$miss on the faulty copy"; exit 1; }; done
+	@echo "check_placed failed the faulty copy as it should"
+
+# Early sign-off
+SIGNOFF ?= signoff
+
+.PHONY: bank-signoff-early
+bank-signoff-early: bank-place
+	cd $(BANK_ROOT) && $(SIGNOFF) run signoff/vue_bank.toml --early $(BANK_RESULTS)/3_place.odb --out build/signoff-early/vue_bank
+
+# CI
+.PHONY: ci-bank
+ci-bank: bank-check-floorplan bank-check-floorplan-faults bank-check-placed bank-check-placed-faults \
+  bank-signoff-early

@@ -1,0 +1,70 @@
+# vue_bank design configuration for OpenROAD-flow-scripts
+
+export DESIGN_NAME = vue_bank
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+BANK_RTL_DIR ?= $(PROJECT_ROOT)/rtl
+FLOW_LIB = $(PROJECT_ROOT)/flow/lib
+BANK_FLOW = $(PROJECT_ROOT)/flow/vue_bank
+
+# Synthesis
+# vue_bank_link holds the top's registers beside the bank and stays out.
+export VERILOG_FILES = $(BANK_RTL_DIR)/vue_pkg.sv \
+                       $(filter-out %/vue_bank_link.sv,$(sort $(wildcard $(BANK_RTL_DIR)/vue_bank*.sv))) \
+                       $(BANK_RTL_DIR)/vue_sram.sv \
+                       $(BANK_RTL_DIR)/vue_clock_gate.sv \
+                       $(BANK_RTL_DIR)/vue_sync.sv
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/vue_bank/func.sdc
+export CORNER = WC
+
+# Flops and clock buffers come from the first Vt named. ABC maps every adder
+# and the whole netlist with its delay script, which the stock adder cells and
+# synth's own early ABC pass would slow down.
+export ASAP7_USE_VT = LVT RVT SLVT
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Timing after synthesis
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_LIB)/wire_rc.tcl
+
+# The flow times the shift paths as well, so the SDC leaves scan_en free.
+export FLOW_TEST_INPUTS_FREE = 1
+
+# Floorplan
+# The outline is worked out from the synthesized cells at the start of the
+# floorplan step, so that it follows the queue depth.
+export PRE_FLOORPLAN_TCL = $(BANK_FLOW)/outline.tcl
+export MAX_ROUTING_LAYER = M6
+export POST_FLOORPLAN_TCL = $(FLOW_LIB)/scan_flops.tcl
+export PDN_TCL = $(BANK_FLOW)/pdn.tcl
+
+# Rows stop 2 um short of each SRAM, which leaves 8 um of rows in the channel.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+# ORFS sources IO_CONSTRAINTS last in the floorplan step. Ours also places the
+# SRAMs and reserves the M6 bands, so that the later steps find them fixed.
+export IO_CONSTRAINTS = $(BANK_FLOW)/floorplan.tcl
+
+# Placement
+# Pins stand at least ten M4 tracks apart, so that the top can reach each one.
+export PLACE_DENSITY = 0.60
+export PLACE_PINS_ARGS = -min_distance 0.48
+export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place.tcl
+
+# Clock tree
+# ORFS unsets SDC_FILE before this step, so the SDC goes by a name of our own.
+# Hold inside a block reads a few ps worse in flat timing than alone, so hold
+# is repaired to 10 ps.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
+export BANK_SDC_FILE = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

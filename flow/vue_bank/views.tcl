@@ -1,0 +1,22 @@
+# vue_bank timing view of one corner for the top
+# Run by ORFS 'make run' with CORNERS set to that one corner, and with
+# ABSTRACT_SOURCE and BANK_VIEWS. With both corners loaded, the fast view
+# would get the slow clock-to-output.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set corner $::env(CORNERS)
+read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
+
+# Functional constraints without the clock port's driver
+unset -nocomplain ::env(FLOW_TEST_INPUTS_FREE)
+set ::clock_driver 0
+read_sdc $::env(SDC_FILE)
+source $::env(LAYER_PARASITICS_FILE)
+estimate_parasitics -placement
+
+# write_timing_model counts the source latency into every arc.
+set_clock_latency -source 0 [all_clocks]
+file mkdir $::env(BANK_VIEWS)
+write_timing_model -library_name vue_bank_$corner $::env(BANK_VIEWS)/vue_bank_$corner.lib
+utl::info FLW 943 "Timing view $::env(BANK_VIEWS)/vue_bank_$corner.lib."

@@ -9,7 +9,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 TOP_VARIANT ?= base
-TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/vue_bank/results/asap7/vue_bank/base
+TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/vue_bank/views
 
 TOP_WORK = $(TOP_ROOT)/build/vue
 TOP_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_VARIANT)
@@ -38,9 +38,10 @@ TOP_FINAL_INPUTS = constraints/vue/shift.sdc
 
 TOP_TOOLS = $$$$(yosys -V | head -1); $$$$(openroad -version 2>/dev/null | head -1); dont_use $(TOP_DONT_USE)
 
-# A missing bank view stops the flow here, before ORFS reads an empty path.
+# The bank's views come from its own flow. A missing view stops the flow
+# here, before ORFS reads an empty path.
 .PHONY: top-views
-top-views:
+top-views: $(if $(filter $(TOP_ROOT)/build/vue_bank/views,$(abspath $(TOP_BANK_VIEWS))),bank-views)
 	@for view in $(TOP_BANK_FILES); do \
 	  [ -s $$view ] || { echo "top-views: no bank view $$view (set TOP_BANK_VIEWS)"; exit 1; }; \
 	done

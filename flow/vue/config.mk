@@ -9,7 +9,7 @@ FLOW_LIB = $(PROJECT_ROOT)/flow/lib
 TOP_FLOW = $(PROJECT_ROOT)/flow/vue
 
 # Bank views from the bank's flow, placed abstract, one Liberty file a corner
-TOP_BANK_VIEWS ?= $(PROJECT_ROOT)/build/vue_bank/results/asap7/vue_bank/base
+TOP_BANK_VIEWS ?= $(PROJECT_ROOT)/build/vue_bank/views
 export BANK_LEF = $(TOP_BANK_VIEWS)/vue_bank.lef
 export BANK_SLOW_LIB = $(TOP_BANK_VIEWS)/vue_bank_slow.lib
 export BANK_FAST_LIB = $(TOP_BANK_VIEWS)/vue_bank_fast.lib

@@ -113,11 +113,11 @@ bank-views: bank-place
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE)
 	rm -f $(BANK_RESULTS)/vue_bank_*.lib
 	$(BANK_VIEW_RUN) RUN_SCRIPT=$(BANK_ROOT)/flow/vue_bank/abstract.tcl RUN_LOG_NAME_STEM=views_lef
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(BANK_VIEW_RUN) RUN_SCRIPT=$(BANK_ROOT)/flow/vue_bank/views.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	@echo "Views in $(BANK_VIEWS): vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib"
+	@echo "Views in $(BANK_VIEWS): vue_bank.lef vue_bank_slow.lib vue_bank_typical.lib vue_bank_fast.lib"
 
 # Placed database for CI
 # Constraints as read, macro placement and supply pins. Only the functional

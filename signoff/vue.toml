@@ -25,3 +25,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# The bank partition, from its own flow's views
+[[macro]]
+name = "vue_bank"
+lef = "build/vue_bank/views/vue_bank.lef"
+gds = "build/vue_bank/results/asap7/vue_bank/base/6_final.gds"
+lib = { slow = "build/vue_bank/views/vue_bank_slow.lib", typical = "build/vue_bank/views/vue_bank_typical.lib", fast = "build/vue_bank/views/vue_bank_fast.lib" }

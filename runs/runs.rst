@@ -1,0 +1,40 @@
+Runs
+====
+
+One row for each run that decided something. Timing is setup at the slow
+corner and hold at the fast corner, in ps. Before routing there is no overflow
+or DRC figure. Each row names its record in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - Bank, queue depth 32
+     - ``vue_bank``
+     - placement
+     - +34.8
+     - 0
+     - +6.2 (estimate)
+     - n/a
+     - n/a
+     - die 73.44 x 146.88 um, 51.5%
+     - ``vue_bank-place.rst``
+   * - Bank, queue depth 40
+     - ``vue_bank``
+     - placement
+     - -13.6
+     - -35.3
+     - +4.7 (estimate)
+     - n/a
+     - n/a
+     - die 74.736 x 149.04 um, 51.7%
+     - ``vue_bank-place.rst``

@@ -77,6 +77,12 @@ $(eval $(call top_stage,route,cts,$$(TOP_ROUTE_INPUTS),route,clean_route,5_*,5_r
 $(eval $(call top_stage,final,route,$$(TOP_FINAL_INPUTS),finish,clean_finish,6_*,6_final.odb))
 
 # Floorplan targets of the placed top
+.PHONY: top-place-report
+top-place-report: top-place
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/stage_report.tcl \
+	  REPORT_STAGE=3_place RUN_LOG_NAME_STEM=3_place_summary
+	@echo "Summary $(TOP_REPORTS)/3_place_summary.rpt, picture $(TOP_REPORTS)/3_place.png"
+
 .PHONY: top-check-floorplan
 top-check-floorplan: top-place
 	TOP_ODB=$(TOP_RESULTS)/3_place.odb \

@@ -545,3 +545,5 @@ Every functional flop is a scan flop. The chains hold at most 500 flops each
 and never cross a clock domain or a level, so each bank has its own chains,
 which reach top-level scan ports. With ``scan_en`` high the chains shift at
 10 ns on both clocks. Clock gates are transparent while ``scan_en`` is high.
+While ``scan_mode`` is low, the ``scan_in`` bits of the bank chains (from bit
+``TOP_SCAN_CHAINS`` up) are ignored and their ``scan_out`` bits read 0.

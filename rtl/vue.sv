@@ -105,6 +105,10 @@ module vue import vue_pkg::*; (
   logic [BANKS-1:0]                      bank_drn_valid;
   logic [BANKS-1:0][63:0]                bank_drn_data;
 
+  // Bank scan chains
+  logic [BANKS-1:0][BANK_SCAN_CHAINS-1:0] bank_scan_in;
+  logic [BANKS-1:0][BANK_SCAN_CHAINS-1:0] bank_scan_out;
+
   // Control and registers
   logic [2:0]                 state;
   logic                       idle;
@@ -323,8 +327,8 @@ module vue import vue_pkg::*; (
     .drn_data   (bank_drn_data[0]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[TOP_SCAN_CHAINS + 0 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out   (scan_out[TOP_SCAN_CHAINS + 0 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in    (bank_scan_in[0]),
+    .scan_out   (bank_scan_out[0])
   );
 
   vue_bank_link u_link1 (
@@ -387,8 +391,8 @@ module vue import vue_pkg::*; (
     .drn_data   (bank_drn_data[1]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[TOP_SCAN_CHAINS + 1 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out   (scan_out[TOP_SCAN_CHAINS + 1 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in    (bank_scan_in[1]),
+    .scan_out   (bank_scan_out[1])
   );
 
   vue_bank_link u_link2 (
@@ -451,8 +455,8 @@ module vue import vue_pkg::*; (
     .drn_data   (bank_drn_data[2]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[TOP_SCAN_CHAINS + 2 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out   (scan_out[TOP_SCAN_CHAINS + 2 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in    (bank_scan_in[2]),
+    .scan_out   (bank_scan_out[2])
   );
 
   vue_bank_link u_link3 (
@@ -515,8 +519,8 @@ module vue import vue_pkg::*; (
     .drn_data   (bank_drn_data[3]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[TOP_SCAN_CHAINS + 3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out   (scan_out[TOP_SCAN_CHAINS + 3 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in    (bank_scan_in[3]),
+    .scan_out   (bank_scan_out[3])
   );
 
   vue_bank_link u_link4 (
@@ -579,8 +583,8 @@ module vue import vue_pkg::*; (
     .drn_data   (bank_drn_data[4]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[TOP_SCAN_CHAINS + 4 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out   (scan_out[TOP_SCAN_CHAINS + 4 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in    (bank_scan_in[4]),
+    .scan_out   (bank_scan_out[4])
   );
 
   vue_bank_link u_link5 (
@@ -643,8 +647,8 @@ module vue import vue_pkg::*; (
     .drn_data   (bank_drn_data[5]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[TOP_SCAN_CHAINS + 5 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out   (scan_out[TOP_SCAN_CHAINS + 5 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in    (bank_scan_in[5]),
+    .scan_out   (bank_scan_out[5])
   );
 
   vue_bank_link u_link6 (
@@ -707,8 +711,8 @@ module vue import vue_pkg::*; (
     .drn_data   (bank_drn_data[6]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[TOP_SCAN_CHAINS + 6 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out   (scan_out[TOP_SCAN_CHAINS + 6 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in    (bank_scan_in[6]),
+    .scan_out   (bank_scan_out[6])
   );
 
   vue_bank_link u_link7 (
@@ -771,10 +775,14 @@ module vue import vue_pkg::*; (
     .drn_data   (bank_drn_data[7]),
     .scan_en    (scan_en),
     .scan_mode  (scan_mode),
-    .scan_in    (scan_in[TOP_SCAN_CHAINS + 7 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS]),
-    .scan_out   (scan_out[TOP_SCAN_CHAINS + 7 * BANK_SCAN_CHAINS +: BANK_SCAN_CHAINS])
+    .scan_in    (bank_scan_in[7]),
+    .scan_out   (bank_scan_out[7])
   );
 
+  // The bank chains run 600 um unregistered between port and bank, too far for
+  // half a core period, so we gate them with scan_mode to leave only shift timed.
+  assign bank_scan_in = scan_in[SCAN_PORTS-1:TOP_SCAN_CHAINS] & {(BANKS * BANK_SCAN_CHAINS){scan_mode}};
+  assign scan_out[SCAN_PORTS-1:TOP_SCAN_CHAINS] = bank_scan_out & {(BANKS * BANK_SCAN_CHAINS){scan_mode}};
   assign scan_out[TOP_SCAN_CHAINS-1:0] = '0;
 
   // Drain

@@ -1,10 +1,11 @@
 // Crossbar head: a two-entry buffer with a registered ready
 //
-// The arbiters decide late in the cycle whether a head's update leaves, so we
-// keep that decision away from the wide entries. An entry is written only
-// from the lane, at the write pointer, and the head offers the entry at the
-// read pointer. A grant moves only the read pointer, the count and a
-// registered copy of the offered target, which feeds the arbiters directly.
+// An entry is written only from the lane, at the write pointer, and the head
+// offers the entry at the read pointer. The arbiters decide late in the cycle
+// whether it leaves, so a grant never reaches the wide entries. It moves only
+// the read pointer, the count, the flags and a registered copy of the offered
+// target that feeds the arbiters, each prepared for both outcomes so that the
+// grant only picks one.
 module vue_head #(
   parameter int TARGET_WIDTH = 8,
   parameter int WIDTH = 43
@@ -28,23 +29,22 @@ module vue_head #(
   logic [TARGET_WIDTH-1:0]      hold_target;
   logic [TARGET_WIDTH-1:0]      give_target;
   logic [1:0]                   count;
-  logic [1:0]                   count_next;
+  logic [1:0]                   hold_count;
+  logic [1:0]                   give_count;
   logic                         take;
   logic                         give;
 
   assign take = in_valid && in_ready;
-  assign give = out_valid && out_ready;
 
-  always_comb begin
-    count_next = count;
-    if (take && !give) begin
-      count_next = count + 1'b1;
-    end else if (give && !take) begin
-      count_next = count - 1'b1;
-    end
-  end
+  // The crossbar grants only a head that shows out_valid, so the grant alone
+  // moves the entry, without a gate in front of the selects below.
+  assign give = out_ready;
 
-  // Pointers, count and ready
+  // Count after the cycle, held or given
+  assign hold_count = count + 2'(take);
+  assign give_count = hold_count - 1'b1;
+
+  // Pointers, count and flags
   always_ff @(posedge clk) begin
     if (reset) begin
       write_pointer <= 1'b0;
@@ -55,9 +55,9 @@ module vue_head #(
     end else begin
       write_pointer <= write_pointer ^ take;
       read_pointer <= read_pointer ^ give;
-      count <= count_next;
-      out_valid <= count_next != '0;
-      in_ready <= count_next != 2'd2;
+      count <= give ? give_count : hold_count;
+      out_valid <= give ? give_count != '0 : hold_count != '0;
+      in_ready <= give || hold_count != 2'd2;
     end
   end
 
@@ -71,9 +71,8 @@ module vue_head #(
     end
   end
 
-  // Offered target for the next cycle, prepared for both outcomes of the
-  // grant so that the grant only picks one. When the buffer runs empty the
-  // next target is the one arriving from the lane.
+  // Offered target for the next cycle. When the buffer runs empty the next
+  // target is the one arriving from the lane.
   assign hold_target = count == '0 ? in_target : entry_target[read_pointer];
   assign give_target = count == 2'd2 ? entry_target[!read_pointer] : in_target;
 

@@ -38,3 +38,13 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - die 74.736 x 149.04 um, 51.7%
      - ``vue_bank-place.rst``
+   * - Top, bank views at depth 40
+     - ``vue``
+     - placement
+     - -26.5
+     - -1,304
+     - +1.1
+     - n/a
+     - n/a
+     - die 179.5 x 664.2 um, 78.1% with banks
+     - ``vue-place.rst``

@@ -21,7 +21,7 @@ protocol models (`doc/models.rst`).
 This is the trial netlist stage. Every unit is in the RTL at full size, the
 testbench passes at both levels, and both levels are synthesized and placed
 on their designed floorplans. Nothing has been routed, so nothing is signed
-off yet. The figures below come from commit FIGURES_COMMIT.
+off yet. The figures below come from commit 5caf405 (RTL, flows and constraints as placed).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

@@ -228,8 +228,12 @@ a queue of 16 or more never starves on credits.
 ``QUEUE_DEPTH`` is planned at 32 and may be set from 16 to 40 after the first
 synthesis, to bring each bank nearest 21,000 cells. The queue is the largest
 block of flops in the bank (32 x 43 = 1,376 at the planned depth), and its
-depth moves the bank size more than any other choice. A deeper queue absorbs
-longer runs of collisions on one bank, and sustained throughput follows it.
+depth moves the bank size more than any other choice. The first synthesis gave
+18,408 cells at a depth of 32 and 19,466 at 40, so 40 is the depth nearest the
+planned 21,000, and the bank stays short of it. The cycle-level estimate shows
+no queue deeper than three entries on uniformly random IDs at any depth from 8
+to 40, so the choice does not move sustained throughput. A deeper queue only
+absorbs longer runs of collisions on one bank.
 
 Floorplan
 ---------
@@ -241,7 +245,10 @@ The bank outline follows from the cell area of the first synthesis and the
 four SRAMs at 52% utilization, with the height twice the width. The area is
 A = (cell area + 4 x 702 um2) / 0.52, the width is the square root of A / 2,
 and both sides are rounded to the placement grid. The first estimate is
-72 x 144 um, and the table shows what it implies.
+72 x 144 um, and the table shows what it implies. The flow computes the
+outline from the synthesized netlist itself. At a queue depth of 40 it gives
+2,474 um2 of cells, 229 um2 for the scan swap and 57 um2 of taps, and a die of
+74.736 x 149.04 um at 52.0%.
 
 =======================  ==========================================================
 Item                     Figure
@@ -264,7 +271,7 @@ cluster is 16.72 + 12 + 16.72 = 45.44 um wide and 2 x 42 = 84 um tall. That
 leaves bands of (144 - 84) / 2 = 30 um above and below it and a column of
 72 - 45.44 = 26.56 um up to the port edge, which queue and cache share.
 
-All bank ports (101 inputs and 75 outputs with six scan chains) lie on the
+All bank ports (102 inputs and 76 outputs with seven scan chains) lie on the
 spine-facing edge, and a mirrored instance flips about the spine axis. The
 bank routes on M1 to M6. At a 64 nm pitch the bank's height gives
 144 / 0.064 = 2,250 M6 tracks, and 750 of them, a third, are kept free of bank
@@ -287,7 +294,8 @@ Dimension            Sum
 ===================  =============================================================
 Die width            72 + 30 + 72 = 174 um
 Die height           30 + 4 x 144 + 3 x 6 + 20 = 644 um
-Die area             174 x 644 = 112,056 um2
+Die area             174 x 644 = 112,056 um2 (179.5 x 664.2 um from the
+                     synthesized bank)
 Outside the banks    112,056 - 8 x 10,368 = 29,112 um2
 Spine centre         y = 30 + 2 x 144 + 6 + 3 = 327 um, the middle of the channel
                      between rows 1 and 2

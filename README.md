@@ -76,6 +76,9 @@ is in this repository.
 | `make bank-place`, `make top-place` | The flow of each level through placement, with every stage's database kept under `build/` |
 | `python3 model/throughput.py` | Cycle-level throughput estimate |
 
-`.ci/run` installs the packages it needs and calls `make ci`. Each flow stage
+`.ci/run` installs the packages it needs and calls `make ci`, which ends with
+a line `ci: N passed, N failed`. From an empty build folder it took 28
+minutes on 15 cores, most of it in the bank's flow (14 minutes) and the
+mutant runs (4 and 5 minutes). Each flow stage
 keeps the content hashes of its inputs, so a new checkout reuses a build
 folder whose inputs have not changed.

@@ -11,6 +11,7 @@ all: bank-place
 -include flow/vue_bank.mk
 -include flow/vue.mk
 -include model/Makefile.model
+-include scripts/rtl_checks.mk
 
 # Function at both levels
 bench:

@@ -12,6 +12,7 @@ all: bank-place
 -include flow/vue.mk
 -include model/Makefile.model
 -include scripts/rtl_checks.mk
+-include scripts/scan_checks.mk
 
 # Function at both levels
 bench:

@@ -7,9 +7,9 @@
 
 TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 TOP_VARIANT ?= base
-TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/vue_bank/views
+TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/vue_bank/views_cts
 
 TOP_WORK = $(TOP_ROOT)/build/vue
 TOP_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_VARIANT)
@@ -29,10 +29,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stage inputs
 TOP_BANK_FILES = $(addprefix $(abspath $(TOP_BANK_VIEWS))/,vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib)
 TOP_RTL_FILES = $(shell $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
-TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_BANK_FILES) constraints/vue/func.sdc flow/vue/config.mk flow/vue.mk
+TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_BANK_FILES) constraints/vue/func.sdc flow/vue/config.mk
 TOP_FLOORPLAN_INPUTS = $(sort $(wildcard $(TOP_ROOT)/flow/lib/*.tcl)) flow/vue/floorplan.tcl flow/vue/scan.tcl flow/vue/pdn.tcl flow/vue/wire_rc.tcl
 TOP_PLACE_INPUTS = flow/vue/regions.tcl
-TOP_CTS_INPUTS = flow/vue/cts.tcl
+TOP_CTS_INPUTS = flow/vue/pre_cts.tcl flow/vue/bank_clocks.tcl flow/vue/cts.tcl
 TOP_ROUTE_INPUTS =
 TOP_FINAL_INPUTS = constraints/vue/shift.sdc
 
@@ -41,7 +41,7 @@ TOP_TOOLS = $$$$(yosys -V | head -1); $$$$(openroad -version 2>/dev/null | head 
 # The bank's views come from its own flow. A missing view stops the flow
 # here, before ORFS reads an empty path.
 .PHONY: top-views
-top-views: $(if $(filter $(TOP_ROOT)/build/vue_bank/views,$(abspath $(TOP_BANK_VIEWS))),bank-views)
+top-views: $(if $(filter $(TOP_ROOT)/build/vue_bank/views_cts,$(abspath $(TOP_BANK_VIEWS))),bank-views-cts)
 	@for view in $(TOP_BANK_FILES); do \
 	  [ -s $$view ] || { echo "top-views: no bank view $$view (set TOP_BANK_VIEWS)"; exit 1; }; \
 	done
@@ -90,10 +90,12 @@ top-check-floorplan: top-place
 	openroad -no_init -exit -threads $(NUM_CORES) $(TOP_ROOT)/scripts/check_top_floorplan.tcl
 
 # Bump feed points for the sign-off configuration
+# The file is committed, since the early sign-off in CI reads it before any
+# floorplan exists. It follows only from the die and the bump plan.
 .PHONY: top-power-sources
 top-power-sources: top-floorplan
 	TOP_ODB=$(TOP_RESULTS)/2_floorplan.odb \
 	TOP_BUMP_PITCH=$$($(TOP_ORFS) print-TOP_BUMP_PITCH | sed -n 's/^TOP_BUMP_PITCH: //p') \
 	TOP_BUMP_PAD=$$($(TOP_ORFS) print-TOP_BUMP_PAD | sed -n 's/^TOP_BUMP_PAD: //p') \
-	TOP_SOURCES=$(TOP_WORK)/power_sources.toml \
+	TOP_SOURCES=$(TOP_ROOT)/signoff/vue.power.toml \
 	openroad -no_init -exit $(TOP_ROOT)/scripts/top_power_sources.tcl

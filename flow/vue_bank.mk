@@ -2,7 +2,7 @@
 
 BANK_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 8
 BANK_VARIANT ?= base
 
 BANK_WORK = $(BANK_ROOT)/build/vue_bank
@@ -22,10 +22,10 @@ BANK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Stage inputs
 BANK_RTL_FILES = $(patsubst $(BANK_ROOT)/%,%,$(shell $(BANK_ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p'))
-BANK_SYNTH_INPUTS = $(BANK_RTL_FILES) constraints/vue_bank/func.sdc flow/vue_bank/config.mk flow/vue_bank.mk
+BANK_SYNTH_INPUTS = $(BANK_RTL_FILES) constraints/vue_bank/func.sdc flow/vue_bank/config.mk
 BANK_FLOORPLAN_INPUTS = flow/vue_bank/outline.tcl flow/lib/scan_flops.tcl flow/lib/wire_rc.tcl flow/vue_bank/floorplan.tcl flow/vue_bank/pdn.tcl
-BANK_PLACE_INPUTS = flow/vue_bank/place.tcl
-BANK_CTS_INPUTS = flow/vue_bank/cts.tcl
+BANK_PLACE_INPUTS = flow/lib/scan_chains.tcl flow/vue_bank/place.tcl
+BANK_CTS_INPUTS = flow/vue_bank/pre_cts.tcl flow/vue_bank/cts.tcl
 BANK_ROUTE_INPUTS =
 BANK_FINAL_INPUTS =
 
@@ -105,11 +105,25 @@ bank-check-floorplan-faults: bank-place
 # one session, which gives the fast view slow delays, so it is removed. Each
 # corner's view is written in a session of its own.
 BANK_VIEWS = $(BANK_WORK)/views
-BANK_VIEW_SOURCE = 3_place
+# The views come from the routed bank. BANK_VIEW_SOURCE=3_place gives views
+# from the placed bank, which serve the top's synthesis in CI.
+BANK_VIEW_SOURCE ?= 6_final
 BANK_VIEW_RUN = $(BANK_ORFS) run ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) BANK_VIEWS=$(BANK_VIEWS)
 
 .PHONY: bank-views
-bank-views: bank-place
+bank-views: $(if $(filter 6_final,$(BANK_VIEW_SOURCE)),bank-final,bank-place)
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-views-run
+	@echo "Views in $(BANK_VIEWS): vue_bank.lef vue_bank_slow.lib vue_bank_typical.lib vue_bank_fast.lib"
+
+# Views after the clock tree, from which the top is built while the bank is
+# routed. Sign-off and flat timing read the routed bank's views.
+.PHONY: bank-views-cts
+bank-views-cts: bank-cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-views-run \
+	  BANK_VIEW_SOURCE=4_cts BANK_VIEWS=$(BANK_WORK)/views_cts
+
+.PHONY: bank-views-run
+bank-views-run:
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE)
 	rm -f $(BANK_RESULTS)/vue_bank_*.lib
 	$(BANK_VIEW_RUN) RUN_SCRIPT=$(BANK_ROOT)/flow/vue_bank/abstract.tcl RUN_LOG_NAME_STEM=views_lef
@@ -117,7 +131,6 @@ bank-views: bank-place
 	  $(BANK_VIEW_RUN) RUN_SCRIPT=$(BANK_ROOT)/flow/vue_bank/views.tcl CORNERS=$$corner \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
-	@echo "Views in $(BANK_VIEWS): vue_bank.lef vue_bank_slow.lib vue_bank_typical.lib vue_bank_fast.lib"
 
 # Placed database for CI
 # Constraints as read, macro placement and supply pins. Only the functional

@@ -14,7 +14,7 @@ package vue_pkg;
 
   // Scan chains, set from the flop counts of the first synthesis
   localparam int BANK_SCAN_CHAINS = 7;
-  localparam int TOP_SCAN_CHAINS = 11;
+  localparam int TOP_SCAN_CHAINS = 13;
   localparam int SCAN_PORTS = TOP_SCAN_CHAINS + BANKS * BANK_SCAN_CHAINS;
 
 endpackage

@@ -36,7 +36,10 @@ step bank-function signoff_step bank-function run signoff/vue_bank.toml --only l
 step top-function signoff_step top-function run signoff/vue.toml --only lock,design,bench,coverage,mutants --out build/ci/vue-function
 # Bank through global placement, its checks and its early sign-off
 step bank-place make ci-bank
-step top-synth make top-synth BANK_VIEW_SOURCE=3_place
+# The top's synthesis reads the bank's pins and size alone, so views of the
+# placed bank serve it here.
+step bank-views make bank-views BANK_VIEW_SOURCE=3_place BANK_VIEWS=$PWD/build/vue_bank/views_placed
+step top-synth make top-synth TOP_BANK_VIEWS=build/vue_bank/views_placed
 step top-early signoff_step top-early run signoff/vue.toml --early build/vue/results/asap7/vue/base/1_2_yosys.v --out build/ci/vue-early
 step rtl-checks make rtl-checks
 step model-self-test python3 model/vue_model.py --self-test

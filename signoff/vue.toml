@@ -1,5 +1,5 @@
 # Top level: implementation side of the sign-off configuration
-include = "signoff/vue.limits.toml"
+include = ["signoff/vue.limits.toml", "signoff/vue.power.toml"]
 design = "design.json"
 patience = 4
 

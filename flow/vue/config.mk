@@ -8,8 +8,9 @@ TOP_RTL_DIR ?= $(PROJECT_ROOT)/rtl
 FLOW_LIB = $(PROJECT_ROOT)/flow/lib
 TOP_FLOW = $(PROJECT_ROOT)/flow/vue
 
-# Bank views from the bank's flow, placed abstract, one Liberty file a corner
-TOP_BANK_VIEWS ?= $(PROJECT_ROOT)/build/vue_bank/views
+# Bank views from the bank's flow after its clock tree, one Liberty file a
+# corner, so that the top can be built while the bank is routed
+TOP_BANK_VIEWS ?= $(PROJECT_ROOT)/build/vue_bank/views_cts
 export BANK_LEF = $(TOP_BANK_VIEWS)/vue_bank.lef
 export BANK_SLOW_LIB = $(TOP_BANK_VIEWS)/vue_bank_slow.lib
 export BANK_FAST_LIB = $(TOP_BANK_VIEWS)/vue_bank_fast.lib
@@ -74,6 +75,12 @@ export TOP_BUMP_PAD = 16
 export PLACE_DENSITY = 0.45
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/regions.tcl
 
+# Scan chains are stitched by location once the cells have their first
+# places. The scan ports stand on the south edge.
+export SCAN_CHAIN_COUNT := $(shell sed -n 's/.*TOP_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(TOP_RTL_DIR)/vue_pkg.sv)
+export SCAN_PORT_EDGE = south
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_chains.tcl
+
 # With the fences, the placer's stock step (1.05) diverged (GPL-0307) once
 # routability inflated the cells. A smaller step converges.
 export MAX_PLACE_STEP_COEF = 1.02
@@ -88,7 +95,16 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export ENABLE_DPO = 0
 
 # Clock tree
+# The banks' clock pins are fed by a trunk of our own (bank_clocks.tcl). The
+# register tree spans the whole spine, and buffers 150 um apart halved the
+# spread of its arrivals against the stock spacing.
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export CTS_BUF_DISTANCE = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Final report
+# The drop analysis there needs the mesh layers' resistance as well.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/wire_rc.tcl

@@ -60,12 +60,19 @@ export IO_CONSTRAINTS = $(BANK_FLOW)/floorplan.tcl
 # Pins stand at least ten M4 tracks apart, so that the top can reach each one.
 export PLACE_DENSITY = 0.60
 export PLACE_PINS_ARGS = -min_distance 0.48
+
+# Scan chains are stitched by location once the cells have their first
+# places, before the pins are placed.
+export SCAN_CHAIN_COUNT := $(shell sed -n 's/.*BANK_SCAN_CHAINS = \([0-9]*\);.*/\1/p' $(BANK_RTL_DIR)/vue_pkg.sv)
+export SCAN_PORT_EDGE = east
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_chains.tcl
 export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place.tcl
 
 # Clock tree
 # ORFS unsets SDC_FILE before this step, so the SDC goes by a name of our own.
 # Hold inside a block reads a few ps worse in flat timing than alone, so hold
 # is repaired to 10 ps.
+export PRE_CTS_TCL = $(BANK_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
 export BANK_SDC_FILE = $(SDC_FILE)

@@ -11,9 +11,14 @@ read_db $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).odb
 # Functional constraints without the clock port's driver
 unset -nocomplain ::env(FLOW_TEST_INPUTS_FREE)
 set ::clock_driver 0
+set ::clock_tree_built [expr {$::env(ABSTRACT_SOURCE) ni {2_floorplan 3_place}}]
 read_sdc $::env(SDC_FILE)
 source $::env(LAYER_PARASITICS_FILE)
-estimate_parasitics -placement
+if {[file exists $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef]} {
+  read_spef $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef
+} else {
+  estimate_parasitics -placement
+}
 
 # write_timing_model counts the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]

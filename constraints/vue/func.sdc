@@ -54,11 +54,20 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max 5000 $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# Scan ports, half the core period
-set_input_delay {*}$core -max 444.5 [get_ports scan_in[*]]
-set_input_delay {*}$core -min 0 [get_ports scan_in[*]]
-set_output_delay {*}$core -max 444.5 [get_ports scan_out[*]]
-set_output_delay {*}$core -min 0 [get_ports scan_out[*]]
+# Scan ports, half the period of the chain's clock
+# The last of the top's own chains (scan_in[12], scan_out[12]) holds the APB
+# registers and shifts on pclk.
+set apb_scan [get_ports {scan_in[12] scan_out[12]}]
+set core_scan_inputs [delete_from_list [get_ports scan_in[*]] $apb_scan]
+set core_scan_outputs [delete_from_list [get_ports scan_out[*]] $apb_scan]
+set_input_delay {*}$core -max 444.5 $core_scan_inputs
+set_input_delay {*}$core -min 0 $core_scan_inputs
+set_output_delay {*}$core -max 444.5 $core_scan_outputs
+set_output_delay {*}$core -min 0 $core_scan_outputs
+set_input_delay {*}$apb -max 5000 [get_ports scan_in[12]]
+set_input_delay {*}$apb -min 0 [get_ports scan_in[12]]
+set_output_delay {*}$apb -max 5000 [get_ports scan_out[12]]
+set_output_delay {*}$apb -min 0 [get_ports scan_out[12]]
 
 # scan_en and scan_mode reach both clock domains and change only in shift, so
 # the flow, which leaves them free, does not time them at all.

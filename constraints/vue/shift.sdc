@@ -30,9 +30,10 @@ set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 
 # Every port at half the shift period
-# The tester drives both resets in step with their clocks in this mode.
-set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# The tester drives both resets in step with their clocks in this mode. The
+# last of the top's own chains (scan_in[12], scan_out[12]) shifts on pclk.
+set apb_inputs [get_ports {presetn apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[12]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr scan_out[12]}]
 set core_inputs [delete_from_list [all_inputs] [concat [get_ports {clk pclk}] $apb_inputs]]
 set core_outputs [delete_from_list [all_outputs] $apb_outputs]
 set_input_delay {*}$core -max 5000 $core_inputs

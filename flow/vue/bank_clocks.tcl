@@ -166,7 +166,7 @@ utl::info FLW 955 "$root_stages delay stages at the register tree's root."
 foreach entry $row_nets offset $offsets {
   lassign $entry row pair row_net row_y
   set stages 0
-  set stage_delay 30e-12
+  set stage_delay 50e-12
   while {$offset > $stage_delay / 2 && $stages < 24} {
     set loads [lmap bank $pair {[lindex $bank 2] findITerm clk}]
     insert_stage $row_net $loads $delay_master bank_clock_delay_${row}_$stages $spine_x [expr {$row_y + 2.0 + 1.0 * $stages}]

@@ -10,6 +10,13 @@ source [file join [file dirname [info script]] bank_clocks.tcl]
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement
 
-repair_timing_helper
+# Hold repair
+# The scan chains join neighbouring registers QN to SI with no logic between,
+# and with the register tree's long latency their hold misses run to about
+# 100 ps at 3,000 endpoints. Delay cells (HB*, among the platform's barred
+# xp cells) take a third of the buffers that plain buffers would.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells */HB*]
+repair_timing_helper -hold -max_buffer_percent 50
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose

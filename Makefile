@@ -13,6 +13,7 @@ all: bank-place
 -include model/Makefile.model
 -include scripts/rtl_checks.mk
 -include scripts/scan_checks.mk
+-include scripts/target_checks.mk
 
 # Function at both levels
 bench:

@@ -1,7 +1,7 @@
 # Placed top against its floorplan targets: one line per item, exit 1 on a miss
 #
 # openroad -no_init -exit scripts/check_top_floorplan.tcl, with TOP_ODB naming
-# the placed database and TOP_MAX_ROUTING_LAYER the flow's top signal layer.
+# the placed or final database and TOP_MAX_ROUTING_LAYER the flow's top signal layer.
 
 set misses 0
 proc report_item {passed item detail} {
@@ -9,7 +9,7 @@ proc report_item {passed item detail} {
   if {!$passed} {
     incr misses
   }
-  puts [format "%-4s %-26s %s" [expr {$passed ? "ok" : "MISS"}] $item $detail]
+  puts "[expr {$passed ? "PASS" : "FAIL"}] $item: $detail"
 }
 
 proc microns {dbu} {
@@ -52,15 +52,22 @@ if {[catch {
   }
 
   # Channels between rows
+  set channels {}
+  set channel_misses {}
   foreach column {{0 2 4 6} {1 3 5 7}} {
     for {set row 0} {$row < 3} {incr row} {
       set lower [[dict get $banks u_bank[lindex $column $row]] getBBox]
       set upper [[dict get $banks u_bank[lindex $column [expr {$row + 1}]]] getBBox]
       set channel [ord::dbu_to_microns [expr {[$upper yMin] - [$lower yMax]}]]
-      report_item [expr {$channel > 0 && $channel <= 12.0}] "channel above u_bank[lindex $column $row]" \
-        [format "%.3f um (at most 12)" $channel]
+      lappend channels $channel
+      if {$channel <= 0 || $channel > 12.0} {
+        lappend channel_misses [format "%.3f um above u_bank%d" $channel [lindex $column $row]]
+      }
     }
   }
+  report_item [expr {[llength $channel_misses] == 0}] channel_width \
+    [format "%.3f to %.3f um between rows, at most 12%s" [tcl::mathfunc::min {*}$channels] \
+      [tcl::mathfunc::max {*}$channels] [expr {[llength $channel_misses] ? ", [join $channel_misses {, }]" : ""}]]
   report_item [expr {$spine_east > $spine_west}] "spine" \
     "[microns [expr {$spine_east - $spine_west}]] um between the bank columns"
 
@@ -186,7 +193,7 @@ if {[catch {
   report_item [expr {$taken > 0 && $share <= 1.0 / 3}] "M7 strap share" \
     [format "%d of %d tracks, %.1f%% (at most 33.3%%)" $taken [llength $tracks] [expr {100 * $share}]]
 } message]} {
-  puts "MISS check could not run: $message"
+  puts "FAIL top floorplan: could not be checked: $message"
   exit 1
 }
 

@@ -33,7 +33,7 @@ TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_BANK_FILES) constraints/vue/func.sdc f
 TOP_FLOORPLAN_INPUTS = $(sort $(wildcard $(TOP_ROOT)/flow/lib/*.tcl)) flow/vue/floorplan.tcl flow/vue/scan.tcl flow/vue/pdn.tcl flow/vue/wire_rc.tcl
 TOP_PLACE_INPUTS = flow/vue/regions.tcl
 TOP_CTS_INPUTS = flow/vue/pre_cts.tcl flow/vue/bank_clocks.tcl flow/vue/cts.tcl
-TOP_ROUTE_INPUTS =
+TOP_ROUTE_INPUTS = flow/vue/route.mk flow/vue/fastroute.tcl
 TOP_FINAL_INPUTS = constraints/vue/shift.sdc
 
 TOP_TOOLS = $$$$(yosys -V | head -1); $$$$(openroad -version 2>/dev/null | head -1); dont_use $(TOP_DONT_USE)

@@ -105,6 +105,9 @@ export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
+# Routing
+include $(TOP_FLOW)/route.mk
+
 # Final report
 # The drop analysis there needs the mesh layers' resistance as well.
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/wire_rc.tcl

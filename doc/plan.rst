@@ -370,14 +370,30 @@ Setup is closed at SS (0.63 V, 100 C), hold at SS and FF, in both modes and
 with 5% on-chip variation. Each clock has 27 ps of setup and 8 ps of hold
 uncertainty.
 
-The clock enters at the south edge beside the spine and runs up the spine to
-the top's registers and the eight bank clock pins. Each bank has its own tree,
-built once with the hardened bank. The top's tree treats a bank clock pin as
-a sink that must be reached earlier by the bank's insertion delay, so that
-the registers on both sides of a bank port see nearly the same clock.
-Core skew across both levels must stay within 100 ps. The bank constraint set
-carries the clock latency at its pin, and its budgets refer to the link
-registers' clock.
+The clock enters at the south edge beside the spine. Each bank has its own
+tree, built once with the hardened bank, and its registers see the edge about
+220 ps after the bank's clock pin at SS (140 ps at FF). Inside the bank the
+four SRAM clock pins are taken off the tree builder's view and each is then
+joined to the leaf net of the nearest ungated register, so that the SRAMs see
+the registers' clock. Left to itself, the tree builder gave the SRAMs a macro
+tree of their own.
+
+The top's register tree is built by the tree builder with buffers 150 um
+apart, which spans the 664 um spine in fewer stages than its stock spacing.
+The eight bank clock pins are not on that tree. A trunk of our own runs from
+the clock port to the middle of the spine and from there north and south to a
+driver for each row of two banks, with a buffer at least every 100 um. Each
+row then gets delay stages until its pins plus the bank's insertion delay
+meet the mean clock arrival at the row's link registers. The far rows cannot
+be reached that early, so the register tree is first delayed at its root until
+they can. This is how the registers on both sides of every bank port see
+nearly the same clock, whether the bank is mirrored or not, near the centre or
+at the ends. For example, with a register tree of about 520 ps and a bank
+insertion delay of 231 ps at SS, a row 0 pin must see the edge at about 290 ps,
+while the trunk reaches row 3 at about 390 ps, so six stages of about 25 ps
+go in front of the register tree. Core skew across both levels must stay
+within 100 ps. The bank constraint set's budgets refer to the registers' mean
+clock arrival, so the same set holds on both sides of the pin.
 
 The queue's clock gates (``vue_clock_gate``, one for each entry) are enabled
 when their entry is written. SRAM clocks are not gated (see Power).
@@ -454,7 +470,17 @@ chains have top-level scan ports of their own. ``BANK_SCAN_CHAINS`` and
 synthesis divided by 450, rounded up, for each clock domain. The top has 5,163
 core flops in twelve chains of about 430 and 84 APB flops in a chain of their
 own, 13 in all. Eleven chains were first planned from the total, which left
-ten core chains of 507 once the APB domain took its own. With ``scan_en`` high the chains shift at 10 ns on
+ten core chains of 507 once the APB domain took its own.
+
+The flow swaps each flop for the scan flop of the same drive after the
+floorplan and stitches the chains once the cells have their first places.
+The flops of a clock domain are cut into bands that run away from the edge
+with the scan ports (east for the bank, south for the top), one band a chain.
+A chain runs out along one half of its band and back along the other, so both
+its ends lie near the ports. The scan flop has only an inverted output, so a
+chain of N flops returns its pattern inverted when N is odd. A synchronizer's
+first stage never ends a chain, since it must drive nothing but its second
+stage in functional mode. With ``scan_en`` high the chains shift at 10 ns on
 both clocks, and the clock gates are transparent because ``scan_en`` drives
 their SE input.
 
@@ -623,4 +649,11 @@ Floorplan and scan targets (in CI)  Utilization, keep-outs, pin sides, macro
 Latency                             At most seven cycles from port register to queue
 Cache decision                      Hit or allocate in one cycle, repeats merged
 SRAM power                          Each SRAM at 3.5 mW or more in the power report
+SLVT share                          At most 32% SLVT cells over both levels
+Scan chains                         Every scan flop on one chain, at most 500, one clock
+Routing layers and M6 bands         Bank wires up to M6 and none in the reserved bands,
+                                    top signals up to M7, M8 and M9 for power
+Channel widths                      Plain channels between banks at most 12 um
+Flat core skew                      Clock arrival at every register of both levels
+                                    within 100 ps
 ==================================  ====================================================

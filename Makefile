@@ -14,6 +14,7 @@ all: bank-place
 -include scripts/rtl_checks.mk
 -include scripts/scan_checks.mk
 -include scripts/target_checks.mk
+-include scripts/flat_timing.mk
 
 # Function at both levels
 bench:
@@ -22,6 +23,21 @@ bench:
 
 ci:
 	bash scripts/ci.sh
+
+# Every level rebuilt to GDS and signed off, then the project's own checks.
+# It takes hours and runs outside CI. Every step runs, and the target fails
+# at the end if any of them did. signoff itself exits 0 on OPEN, when each
+# miss stands in signoff/pending.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory bank-final bank-views || status=1; \
+	$(SIGNOFF) run signoff/vue_bank.toml || status=1; \
+	$(MAKE) --no-print-directory top-final || status=1; \
+	$(SIGNOFF) run signoff/vue.toml || status=1; \
+	for check in flat-timing check-scan-bank check-scan-top check-targets rtl-checks; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
 
 clean:
 	rm -rf build/*

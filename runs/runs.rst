@@ -48,3 +48,34 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - die 179.5 x 664.2 um, 78.1% with banks
      - ``vue-place.rst``
+   * - Bank, first route (stopped)
+     - ``vue_bank``
+     - detailed route, pass 7
+     - (no database)
+     - n/a
+     - n/a
+     - 0
+     - 7
+     - die 74.736 x 149.04 um
+     - ``vue_bank-route.rst``
+   * - Bank, routed, signed off once
+     - ``vue_bank``
+     - GDS, full sign-off
+     - +2.4
+     - 0
+     - -20.0 (shift mode)
+     - 0
+     - 2 (sign-off), 3 (router)
+     - 21,664 cells, 55.0% of the core
+     - ``vue_bank-route.rst``
+   * - Top, stock clock tree (trial)
+     - ``vue``
+     - clock tree, failed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - die 179.5 x 664.2 um
+     - ``vue-cts.rst``
+

@@ -88,15 +88,24 @@ def main(arguments):
         print(f"FAIL sram_power: {len(missing)} of {len(names)} SRAMs not in the power report: {', '.join(missing)}")
         return 1
 
-    # The bank's only macros are its SRAMs, so their sum must match the
-    # report's macro power. A wrong column or unit shows up here.
+    # The bank's only macros are its SRAMs. The report's macro power adds the
+    # configured power of each SRAM (power.macro_mw) to what Liberty gives
+    # in the instance table, so that difference is shared out equally. A
+    # wrong column or unit shows up as a macro figure below the table's sum.
     total = sum(power[name] for name in names)
     figure = macro_figure(report)
+    if isinstance(figure, dict):
+        figure = figure.get("value")
     if figure is None:
-        print("INFO the report has no macro_power_mw figure to compare with")
-    elif abs(total - figure) > 0.1 * figure:
+        print("FAIL sram_power: could not be checked: the report has no macro_power_mw figure")
+        return 1
+    if figure < 0.99 * total:
         print(f"FAIL sram_power: the SRAMs add up to {total:.3f} mW, the report's macro power is {figure:.3f} mW")
         return 1
+    added = (figure - total) / len(names)
+    if added > 0:
+        print(f"INFO the report adds {added:.3f} mW to each SRAM")
+    power = {name: power[name] + added for name in names}
 
     lowest = min(names, key=lambda name: power[name])
     low = [name for name in names if power[name] < LIMIT_MW]

@@ -49,6 +49,7 @@ foreach inst [$block getInsts] {
   switch -glob -- $name {
     fakeram* {set kind sram}
     TAPCELL* {set kind tap}
+    FILLER* - DECAP* {set kind fill}
     SDFH* - DFF* {set kind flop}
     ICG* {set kind "clock gate"}
     BUF* - HB* {set kind buffer}
@@ -57,7 +58,7 @@ foreach inst [$block getInsts] {
     default {set kind logic}
   }
   dict incr kinds $kind
-  if {$kind ni {sram tap}} {
+  if {$kind ni {sram tap fill}} {
     regexp {_ASAP7_75t_(\w+)$} $name -> flavour
     dict incr flavours $flavour
     incr total
@@ -79,6 +80,9 @@ set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$c
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
 note [format "Core %.0f um2, cells, taps and SRAMs %.0f um2, utilization %.1f%%" \

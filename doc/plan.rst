@@ -657,3 +657,22 @@ Channel widths                      Plain channels between banks at most 12 um
 Flat core skew                      Clock arrival at every register of both levels
                                     within 100 ps
 ==================================  ====================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit add9b78, the first that both levels were routed
+from. A later change to ``rtl/`` needs a reason from a report, a review
+finding or a failing test, and the review table names it.
+
+At freeze the outlines are as the first synthesis gave them, at the plan's
+utilization.
+
+=========  =========================  ==============================================
+Level      Outline                    Basis
+=========  =========================  ==============================================
+vue_bank   74.736 x 149.04 um         52.0% at the floorplan with the four SRAMs
+vue        179.496 x 664.2 um         two banks and the 30 um spine wide, the south
+                                      strip, four rows with 6 um channels and the
+                                      north strip tall
+=========  =========================  ==============================================

@@ -104,7 +104,7 @@ current design, or says that it has not been run yet.
      - The 3% is split as 2.5% for the top and 0.5% for the bank, with each
        bump given as its pad footprint.
      - Sign-off IR drop at both levels
-     - not run yet
+     - open: the bank drops 1.85% against its 0.5% in its first sign-off, the top is not measured yet
    * - R10
      - medium
      - The SRAM's abstract Liberty already gives 3.16 mW with its clock
@@ -112,7 +112,7 @@ current design, or says that it has not been run yet.
      - The limits add 0.35 mW per SRAM, SRAM clocks are not gated, and a
        project script fails if any SRAM reads below 3.5 mW.
      - Bank power run and the SRAM power script
-     - not run yet
+     - pass: each SRAM reads 3.51 mW in the bank's first sign-off (estimate on the abstract model)
    * - R11
      - low
      - The die height added up to 644 um, not 640, and the 250 um distance is

@@ -32,3 +32,41 @@ name = "vue_bank"
 lef = "build/vue_bank/views/vue_bank.lef"
 gds = "build/vue_bank/results/asap7/vue_bank/base/6_final.gds"
 lib = { slow = "build/vue_bank/views/vue_bank_slow.lib", typical = "build/vue_bank/views/vue_bank_typical.lib", fast = "build/vue_bank/views/vue_bank_fast.lib" }
+
+# Clock-domain crossings
+# Register bridge, a four-phase request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_reg_core.acknowledge"]
+reason = "four-phase handshake of the register bridge, each side through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.bank_aligned_reset"]
+reason = "the core's reset state, which the APB side reads to answer PSLVERR while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.address", "u_apb_slave.write", "u_apb_slave.write_data"]
+reason = "loaded when a request starts and held until its acknowledge falls; the core takes them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.read_data", "u_reg_core.error"]
+reason = "loaded with the acknowledge and held while it is up; the APB side takes them only after its synchronized acknowledge"
+
+# Resets, asserted at any time and released through their synchronizers.
+# In shift mode scan_mode bypasses both synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_reset_sync.stage1", "u_core_reset.u_reset_sync.stage2"]
+modes = ["func"]
+reason = "core reset pin, released by its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.u_reset_sync.stage1", "u_apb_reset.u_reset_sync.stage2"]
+modes = ["func"]
+reason = "APB reset pin, released by its synchronizer"

@@ -78,4 +78,24 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - die 179.5 x 664.2 um
      - ``vue-cts.rst``
+   * - Top, routed to global route
+     - ``vue``
+     - global route (detailed route stopped in pass 2)
+     - -116 (functional, at global route)
+     - n/a
+     - n/a
+     - 0
+     - 9,312 after pass 1
+     - 27,763 cells, 78.7% of the core with banks
+     - ``vue-route.rst``
+   * - Flat estimate, routed bank, top at global route
+     - both
+     - flat timing in OpenSTA
+     - +347.8 on bank ports (SS)
+     - n/a
+     - -20.3 on bank ports (FF)
+     - n/a
+     - n/a
+     - core skew 204 ps (SS)
+     - ``flat-estimate.rst``
 

@@ -40,10 +40,10 @@ recorded in `runs/` on that RTL, with the flows of commit 84b0cb7 and later.
 | Channels between partitions | at most 12 um | 4.32 to 6.48 um | `check-targets-placed` |
 | SLVT share | at most 32% | 11.9% over both levels, placed; bank 11.0% routed | `check-targets-placed`, `vue_bank-route` |
 | Scan chains | at most 500 flops | bank 7 x 449, top 12 x 424 and 1 x 84; shift simulation passes on the routed bank | `vue_bank-route`, `vue-route` |
-| Core skew | at most 100 ps | bank alone 45 ps at SS; flat skew estimated at global route, see `flat-estimate` | `vue-cts`, `flat-estimate` |
+| Core skew | at most 100 ps | 204 ps at SS, 177 ps at FF over both levels (estimate, top at global route); each bank alone 38 ps | `flat-estimate` |
 | Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 1.85% (open); top not run | `vue_bank-route` |
 | SRAM power | at least 3.5 mW each | 3.51 mW (estimate on the abstract model) | `vue_bank-route` |
-| Flat setup and hold on partition ports | non-negative | estimate at the top's global route, see `flat-estimate`; not run on a routed top | `flat-estimate` |
+| Flat setup and hold on partition ports | non-negative | SS: met on every instance; FF: hold -20.3 ps on 10 paths (estimate, top at global route); not run on a routed top | `flat-estimate` |
 | Four-state outputs after reset | none unknown | 479 signals known from 48 cycles after reset | `make check-four-state` |
 | Coverage | 90% lines and branches | bank 100%; top passes | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 | bank 90% and 80%; top 28/30 and 19/20 | sign-off `mutants` |

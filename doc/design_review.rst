@@ -96,7 +96,7 @@ current design, or says that it has not been run yet.
        over the inner banks.
      - Top-level global route with no overflow, congestion map in the run
        records
-     - not run yet
+     - pass: the top's second global route had no overflow once M5 and M7 kept 10% in reserve (run record of the top's route)
    * - R9
      - medium
      - With bumps 50 um apart and single feed points, the top alone drops

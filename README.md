@@ -25,7 +25,8 @@ placed with scan chains and its clock tree and has a clean global route, but
 its detailed route did not finish in this pass, so the top has no GDS or
 sign-off run yet. Nothing is signed off. The RTL is frozen at commit add9b78
 (see the plan, section RTL freeze). The figures below come from the runs
-recorded in `runs/` on that RTL, with the flows of commit 84b0cb7 and later.
+recorded in `runs/`, made on that RTL with the bank's flow of commit add9b78
+and the top's flow and constraints of commit 525258d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

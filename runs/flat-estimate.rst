@@ -10,7 +10,11 @@ and do not stand in for the flat run on extracted parasitics that the
 specification asks for. The bank's netlist and SPEF are the flow's
 ``6_final.v`` and ``6_final.spef`` of the same layout that was signed off.
 Functional mode, both test inputs at 0, one corner a session, 8 threads,
-about 5 minutes a corner for 207,908 instances.
+about 5 minutes a corner for 207,908 instances. With the placement estimate,
+2,088 of the top's drivers have no parasitics; they are listed in the run's
+``parasitics.rpt`` and not judged. The fault run (600 ps of uncertainty and
+one bank's clock tree derated four times) fails setup, hold and skew as it
+should.
 
 Bank port paths
 ---------------

@@ -3,7 +3,7 @@
 FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLAT_WORK = $(FLAT_ROOT)/build/flat
-FLAT_THREADS ?= $(or $(NUM_CORES),4)
+FLAT_THREADS ?= 4
 FLAT_TOP_VARIANT ?= $(or $(TOP_VARIANT),base)
 FLAT_SDC ?= $(FLAT_ROOT)/constraints/vue/func.sdc
 

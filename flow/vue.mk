@@ -1,6 +1,6 @@
 # vue on OpenROAD-flow-scripts: make top-synth, top-floorplan, top-place ...
 #
-# The bank is a macro here, read from its placed abstract (TOP_BANK_VIEWS).
+# The bank is a macro here, read from its routed abstract (TOP_BANK_VIEWS).
 # Each stage keeps the content hashes of its inputs beside its results. When
 # they match, the results only get fresh dates, so that a new checkout does not
 # rebuild them; when they differ, the stage and every later one are redone.
@@ -9,7 +9,7 @@ TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 TOP_VARIANT ?= base
-TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/vue_bank/views_cts
+TOP_BANK_VIEWS ?= $(TOP_ROOT)/build/vue_bank/views
 
 TOP_WORK = $(TOP_ROOT)/build/vue
 TOP_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_VARIANT)
@@ -30,10 +30,10 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_BANK_FILES = $(addprefix $(abspath $(TOP_BANK_VIEWS))/,vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib)
 TOP_RTL_FILES = $(shell $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
 TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_BANK_FILES) constraints/vue/func.sdc flow/vue/config.mk
-TOP_FLOORPLAN_INPUTS = $(sort $(wildcard $(TOP_ROOT)/flow/lib/*.tcl)) flow/vue/floorplan.tcl flow/vue/scan.tcl flow/vue/pdn.tcl flow/vue/wire_rc.tcl
+TOP_FLOORPLAN_INPUTS = $(sort $(wildcard $(TOP_ROOT)/flow/lib/*.tcl)) flow/vue/floorplan.tcl flow/vue/scan.tcl flow/vue/pdn.tcl flow/vue/wire_rc.tcl flow/vue/fastroute.tcl
 TOP_PLACE_INPUTS = flow/vue/regions.tcl
-TOP_CTS_INPUTS = flow/vue/pre_cts.tcl flow/vue/bank_clocks.tcl flow/vue/cts.tcl
-TOP_ROUTE_INPUTS = flow/vue/route.mk flow/vue/fastroute.tcl
+TOP_CTS_INPUTS = flow/vue/pre_cts.tcl flow/vue/gate_balance.tcl flow/vue/skew_trim.tcl flow/vue/bank_clocks.tcl flow/vue/cts.tcl
+TOP_ROUTE_INPUTS = flow/vue/route.mk flow/vue/global_route.tcl
 TOP_FINAL_INPUTS = constraints/vue/shift.sdc
 
 TOP_TOOLS = $$$$(yosys -V | head -1); $$$$(openroad -version 2>/dev/null | head -1); dont_use $(TOP_DONT_USE)
@@ -41,7 +41,7 @@ TOP_TOOLS = $$$$(yosys -V | head -1); $$$$(openroad -version 2>/dev/null | head 
 # The bank's views come from its own flow. A missing view stops the flow
 # here, before ORFS reads an empty path.
 .PHONY: top-views
-top-views: $(if $(filter $(TOP_ROOT)/build/vue_bank/views_cts,$(abspath $(TOP_BANK_VIEWS))),bank-views-cts)
+top-views: $(if $(filter $(TOP_ROOT)/build/vue_bank/views,$(abspath $(TOP_BANK_VIEWS))),bank-views)
 	@for view in $(TOP_BANK_FILES); do \
 	  [ -s $$view ] || { echo "top-views: no bank view $$view (set TOP_BANK_VIEWS)"; exit 1; }; \
 	done

@@ -112,7 +112,16 @@ BANK_VIEW_RUN = $(BANK_ORFS) run ABSTRACT_SOURCE=$(BANK_VIEW_SOURCE) BANK_VIEWS=
 
 .PHONY: bank-views
 bank-views: $(if $(filter 6_final,$(BANK_VIEW_SOURCE)),bank-final,bank-place)
-	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-views-run
+	@mkdir -p $(BANK_VIEWS)
+	@cd $(BANK_ROOT) && sha256sum $(patsubst $(BANK_ROOT)/%,%,$(BANK_RESULTS))/$(BANK_VIEW_SOURCE).odb \
+	  flow/vue_bank/abstract.tcl flow/vue_bank/views.tcl constraints/vue_bank/func.sdc > $(BANK_VIEWS)/views.sha256.new
+	@if [ -s $(BANK_VIEWS)/vue_bank_fast.lib ] && cmp -s $(BANK_VIEWS)/views.sha256.new $(BANK_VIEWS)/views.sha256; then \
+	  rm $(BANK_VIEWS)/views.sha256.new; echo "bank-views: source unchanged, views kept"; \
+	else \
+	  rm -f $(BANK_VIEWS)/views.sha256 && \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-views-run && \
+	  mv $(BANK_VIEWS)/views.sha256.new $(BANK_VIEWS)/views.sha256; \
+	fi
 	@echo "Views in $(BANK_VIEWS): vue_bank.lef vue_bank_slow.lib vue_bank_typical.lib vue_bank_fast.lib"
 
 # Views after the clock tree, from which the top is built while the bank is

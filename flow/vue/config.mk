@@ -8,9 +8,10 @@ TOP_RTL_DIR ?= $(PROJECT_ROOT)/rtl
 FLOW_LIB = $(PROJECT_ROOT)/flow/lib
 TOP_FLOW = $(PROJECT_ROOT)/flow/vue
 
-# Bank views from the bank's flow after its clock tree, one Liberty file a
-# corner, so that the top can be built while the bank is routed
-TOP_BANK_VIEWS ?= $(PROJECT_ROOT)/build/vue_bank/views_cts
+# Bank views from the routed bank, one Liberty file a corner. Views from the
+# bank's clock-tree stage gave a clock latency about 40 ps off the routed
+# bank's, and the top's bank trunk is balanced to it.
+TOP_BANK_VIEWS ?= $(PROJECT_ROOT)/build/vue_bank/views
 export BANK_LEF = $(TOP_BANK_VIEWS)/vue_bank.lef
 export BANK_SLOW_LIB = $(TOP_BANK_VIEWS)/vue_bank_slow.lib
 export BANK_FAST_LIB = $(TOP_BANK_VIEWS)/vue_bank_fast.lib
@@ -59,6 +60,7 @@ TOP_OUTLINE = tclsh $(FLOW_LIB)/top_outline.tcl $(BANK_LEF) $(TOP_SPINE) $(TOP_S
 export DIE_AREA := $(shell $(TOP_OUTLINE) die 2>/dev/null)
 export CORE_AREA := $(shell $(TOP_OUTLINE) core 2>/dev/null)
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TOP_FLOW)/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan.tcl
 export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACE_HALO = 2 2

@@ -6,6 +6,9 @@
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+source [file join [file dirname [info script]] gate_balance.tcl]
+source [file join [file dirname [info script]] skew_trim.tcl]
 source [file join [file dirname [info script]] bank_clocks.tcl]
 read_sdc $::env(TOP_SDC_FILE)
 estimate_parasitics -placement

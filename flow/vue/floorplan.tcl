@@ -62,5 +62,7 @@ foreach {group from to pins} $south_pins {
   set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$from * $die_width}] [expr {$to * $die_width}]] \
     -pin_names $pins
 }
-set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$spine_middle - 40}] [expr {$spine_middle + 40}]] \
+# The drain pins stay within 20 um of the spine's middle, so that drn_ready's
+# fan-out to the 64-bit port register spans a short stretch of the north strip.
+set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$spine_middle - 20}] [expr {$spine_middle + 20}]] \
   -pin_names {drn_*}

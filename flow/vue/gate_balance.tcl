@@ -1,0 +1,135 @@
+# Clock gate taps
+#
+# The tree builder takes a clock gate's pin as a sink and balances it against
+# the registers, so the registers behind a gate come one gate and one or two
+# buffer levels late (about 130 ps on the drain buffer). Each gate's clock pin
+# is moved up its own branch of the tree, to the buffer whose output is early
+# by about that much, measured at the slow corner.
+
+set block [ord::get_db_block]
+
+proc clock_arrival_at {pin_name} {
+  sta::worst_slack_cmd max
+  set pin [sta::find_pin $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  return [dict get $times clk slow]
+}
+
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {![[$inst getMaster] isSequential] && [regexp {^(BUF|HB)} $master]}]
+}
+
+# Register clock pins behind a net, through buffers, by name
+proc registers_behind {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      if {[[$inst getMaster] isSequential] && [[$pin getMTerm] getName] eq "CLK"} {
+        lappend found [string map {\\ {}} [$inst getName]]/CLK
+      } elseif {[is_clock_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Gates and the registers behind them
+set latencies {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict set latencies [sta::get_full_name $pin] [dict get $corners slow]
+}
+set gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set behind [lmap pin [registers_behind [[$inst findITerm GCLK] getNet]] {
+    if {![dict exists $latencies $pin]} continue
+    set pin
+  }]
+  if {![llength $behind]} continue
+  dict set gates [$inst getName] $behind
+  foreach pin $behind {
+    dict set gated $pin 1
+  }
+}
+set free {}
+dict for {pin time} $latencies {
+  if {![dict exists $gated $pin]} {
+    lappend free $time
+  }
+}
+set free_mean [mean $free]
+
+proc gate_lateness {behind latencies free_mean} {
+  return [expr {[mean [lmap pin $behind {dict get $latencies $pin}]] - $free_mean}]
+}
+
+set before [lmap {gate behind} $gates {gate_lateness $behind $latencies $free_mean}]
+
+# Each gate moves to the ancestor net whose driver's output is earlier than
+# the gate's present pin by the gate's lateness, or by less.
+set moved 0
+dict for {gate behind} $gates {
+  set late [gate_lateness $behind $latencies $free_mean]
+  if {$late < 15e-12} continue
+  set clock_pin [[$block findInst $gate] findITerm CLK]
+  set here [clock_arrival_at $gate/CLK]
+  set start [$clock_pin getNet]
+  set target $start
+  set net $start
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} break
+    set inst [$driver getInst]
+    set input {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set input $pin
+      }
+    }
+    set upper [$input getNet]
+    set gain [expr {$here - [clock_arrival_at [$inst getName]/[[$input getMTerm] getName]]}]
+    if {$gain > $late + 10e-12} break
+    set target $upper
+    set net $upper
+  }
+  if {$target ne $start} {
+    $clock_pin disconnect
+    $clock_pin connect $target
+    incr moved
+  }
+}
+estimate_parasitics -placement
+
+set latencies {}
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  dict set latencies [sta::get_full_name $pin] [dict get $corners slow]
+}
+set free {}
+dict for {pin time} $latencies {
+  if {![dict exists $gated $pin]} {
+    lappend free $time
+  }
+}
+set free_mean [mean $free]
+set after [lmap {gate behind} $gates {gate_lateness $behind $latencies $free_mean}]
+set all [dict values $latencies]
+utl::info FLW 957 [format "Moved %d of %d clock gates up the tree. Gated registers late by %.0f ps on average, %.0f ps at most (before: %.0f, %.0f)." \
+  $moved [dict size $gates] [expr {[mean $after] * 1e12}] [expr {[tcl::mathfunc::max {*}$after] * 1e12}] \
+  [expr {[mean $before] * 1e12}] [expr {[tcl::mathfunc::max {*}$before] * 1e12}]]
+utl::info FLW 958 [format "Register clock arrivals at SS: %.0f to %.0f ps, mean %.0f ps." \
+  [expr {[tcl::mathfunc::min {*}$all] * 1e12}] [expr {[tcl::mathfunc::max {*}$all] * 1e12}] [expr {[mean $all] * 1e12}]]

@@ -1,0 +1,159 @@
+# Leaf skew trim
+#
+# The register tree spans the whole die, and its leaves reach their registers
+# between about 590 and 790 ps at SS. Port registers must stay within 5% of
+# the period of the mean arrival, and core skew across both levels within
+# 100 ps. Leaves that come early get buffers in front of them until their
+# registers' mean arrival is within a few ps of the tree's 90th percentile.
+# Late leaves are first moved onto an earlier branch nearby, and the rest
+# are reported.
+
+set block [ord::get_db_block]
+set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set trim_tolerance 8e-12
+
+proc register_latencies {} {
+  set latencies {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+    dict set latencies [sta::get_full_name $pin] [dict get $corners slow]
+  }
+  return $latencies
+}
+
+proc average {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Leaf buffers and the registers that each drives
+proc leaf_registers {latencies} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]/CLK
+    if {[dict exists $latencies $name]} {
+      dict lappend leaves [[$driver getInst] getName] [dict get $latencies $name]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_input {leaf} {
+  foreach pin [[[ord::get_db_block] findInst $leaf] getITerms] {
+    if {[$pin isInputSignal]} {
+      return $pin
+    }
+  }
+}
+
+# One buffer in front of a leaf buffer's input, at the leaf's place
+proc insert_trim {leaf master index} {
+  set block [ord::get_db_block]
+  set input [leaf_input $leaf]
+  set upper [$input getNet]
+  set name skew_trim_$index
+  set inst [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_out]
+  $net setSigType CLOCK
+  $input disconnect
+  $input connect $net
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $upper
+    } elseif {[$pin isOutputSignal]} {
+      $pin connect $net
+    }
+  }
+  set location [[$block findInst $leaf] getLocation]
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+
+set latencies [register_latencies]
+set all [lsort -real [dict values $latencies]]
+set target [lindex $all [expr {int(0.9 * [llength $all])}]]
+set first_spread [expr {[lindex $all end] - [lindex $all 0]}]
+
+# Late leaves
+# The tree's root stands in the middle of the die, so some leaves near the
+# clock port, at the end of the longest branches, come up to 130 ps late. A
+# leaf more than 20 ps late takes its input from the input net of the nearest
+# leaf within 40 um whose registers are not late, which is at about the same
+# depth of a shorter branch.
+set raised 0
+set leaves [leaf_registers $latencies]
+set donors {}
+dict for {leaf values} $leaves {
+  if {[average $values] <= $target} {
+    lappend donors $leaf [[$block findInst $leaf] getLocation]
+  }
+}
+dict for {leaf values} $leaves {
+  if {[average $values] - $target < 20e-12} continue
+  lassign [[$block findInst $leaf] getLocation] x y
+  set nearest ""
+  set nearest_distance [ord::microns_to_dbu 40]
+  foreach {donor location} $donors {
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance < $nearest_distance} {
+      set nearest $donor
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} continue
+  set input [leaf_input $leaf]
+  $input disconnect
+  $input connect [[leaf_input $nearest] getNet]
+  incr raised
+}
+if {$raised} {
+  estimate_parasitics -placement
+  set latencies [register_latencies]
+}
+
+# Each pass gives every early leaf the buffers that its lateness calls for,
+# rounded down, at the stage delay that the pass before measured.
+set stage_delay 18e-12
+set inserted 0
+set trims {}
+for {set pass 0} {$pass < 3} {incr pass} {
+  set leaves [leaf_registers $latencies]
+  set gained {}
+  dict for {leaf entry} $trims {
+    lassign $entry stages before
+    lappend gained [expr {($before - ($target - [average [dict get $leaves $leaf]])) / $stages}]
+  }
+  if {[llength $gained]} {
+    set stage_delay [expr {max(8e-12, [average $gained])}]
+  }
+  set trims {}
+  dict for {leaf values} $leaves {
+    set early [expr {$target - [average $values]}]
+    set stages [expr {int($early / $stage_delay + 0.3)}]
+    if {$early < $trim_tolerance || $stages < 1} continue
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_trim $leaf $trim_master $inserted
+      incr inserted
+    }
+    dict set trims $leaf [list $stages $early]
+  }
+  if {![dict size $trims]} break
+  estimate_parasitics -placement
+  set latencies [register_latencies]
+}
+
+set all [lsort -real [dict values $latencies]]
+set late 0
+dict for {leaf values} [leaf_registers $latencies] {
+  if {[average $values] > $target + 20e-12} {
+    incr late
+  }
+}
+utl::info FLW 959 [format "Skew trim: %d late leaves moved to an earlier branch, %d buffers toward %.0f ps. Register arrivals at SS %.0f to %.0f ps (%.0f ps spread, before %.0f), mean %.0f ps; %d leaves over 20 ps late." \
+  $raised $inserted [expr {$target * 1e12}] [expr {[lindex $all 0] * 1e12}] [expr {[lindex $all end] * 1e12}] \
+  [expr {([lindex $all end] - [lindex $all 0]) * 1e12}] [expr {$first_spread * 1e12}] [expr {[average $all] * 1e12}] $late]

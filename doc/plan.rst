@@ -380,7 +380,16 @@ tree of their own.
 
 The top's register tree is built by the tree builder with buffers 150 um
 apart, which spans the 664 um spine in fewer stages than its stock spacing.
-The eight bank clock pins are not on that tree. A trunk of our own runs from
+Its root stands in the middle of the die, so its registers first see the edge
+anywhere between about 410 and 630 ps at SS. Two steps of our own then even
+it out. Each clock gate's pin moves up its branch by the delay of the gate
+and the buffers behind it, which the tree builder does not count. Each leaf
+buffer whose registers are early gets buffers in front of it until they
+reach the tree's 90th percentile, and a leaf that is more than 20 ps late
+(those near the clock port, at the ends of the longest branches) takes its
+input from a nearby leaf's input net instead. On the top this brought the
+registers to within 48 ps of each other (467 to 516 ps) with about 430
+buffers. The eight bank clock pins are not on that tree. A trunk of our own runs from
 the clock port to the middle of the spine and from there north and south to a
 driver for each row of two banks, with a buffer at least every 100 um. Each
 row then gets delay stages until its pins plus the bank's insertion delay

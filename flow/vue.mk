@@ -76,6 +76,13 @@ $(eval $(call top_stage,cts,place,$$(TOP_CTS_INPUTS),cts,clean_cts,4_*,4_cts.odb
 $(eval $(call top_stage,route,cts,$$(TOP_ROUTE_INPUTS),route,clean_route,5_*,5_route.odb))
 $(eval $(call top_stage,final,route,$$(TOP_FINAL_INPUTS),finish,clean_finish,6_*,6_final.odb))
 
+# Summary and picture of the routed top
+.PHONY: top-final-report
+top-final-report: top-final
+	QT_QPA_PLATFORM=offscreen $(TOP_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/stage_report.tcl \
+	  REPORT_STAGE=6_final RUN_LOG_NAME_STEM=6_final_summary
+	@echo "Summary $(TOP_REPORTS)/6_final_summary.rpt, picture $(TOP_REPORTS)/6_final.png"
+
 # Floorplan targets of the placed top
 .PHONY: top-place-report
 top-place-report: top-place

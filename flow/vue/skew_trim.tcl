@@ -51,6 +51,34 @@ proc leaf_input {leaf} {
   }
 }
 
+# Clock gate of a branch: the first cell above the net that is not a buffer,
+# or none when the branch reaches the port
+proc branch_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[leaf_input [$inst getName]] getNet]
+  }
+}
+
+proc register_gates {} {
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    dict set gates [$inst getName] [branch_gate [$clock_pin getNet]]
+  }
+  return $gates
+}
+
 # One buffer in front of a leaf buffer's input, at the leaf's place
 proc insert_trim {leaf master index} {
   set block [ord::get_db_block]
@@ -74,6 +102,7 @@ proc insert_trim {leaf master index} {
   $inst setPlacementStatus PLACED
 }
 
+set gates_before [register_gates]
 set latencies [register_latencies]
 set all [lsort -real [dict values $latencies]]
 set target [lindex $all [expr {int(0.9 * [llength $all])}]]
@@ -84,21 +113,24 @@ set first_spread [expr {[lindex $all end] - [lindex $all 0]}]
 # clock port, at the end of the longest branches, come up to 130 ps late. A
 # leaf more than 20 ps late takes its input from the input net of the nearest
 # leaf within 40 um whose registers are not late, which is at about the same
-# depth of a shorter branch.
+# depth of a shorter branch. The donor must sit behind the same clock gate as
+# the leaf, or behind none like it, so that the registers keep their enable.
 set raised 0
 set leaves [leaf_registers $latencies]
 set donors {}
 dict for {leaf values} $leaves {
   if {[average $values] <= $target} {
-    lappend donors $leaf [[$block findInst $leaf] getLocation]
+    lappend donors $leaf [[$block findInst $leaf] getLocation] [branch_gate [[leaf_input $leaf] getNet]]
   }
 }
 dict for {leaf values} $leaves {
   if {[average $values] - $target < 20e-12} continue
   lassign [[$block findInst $leaf] getLocation] x y
+  set gate [branch_gate [[leaf_input $leaf] getNet]]
   set nearest ""
   set nearest_distance [ord::microns_to_dbu 40]
-  foreach {donor location} $donors {
+  foreach {donor location donor_gate} $donors {
+    if {$donor_gate ne $gate} continue
     set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
     if {$distance < $nearest_distance} {
       set nearest $donor
@@ -153,6 +185,16 @@ dict for {leaf values} [leaf_registers $latencies] {
   if {[average $values] > $target + 20e-12} {
     incr late
   }
+}
+# Every register must still sit behind the clock gate it had before.
+set moved_registers 0
+dict for {name gate} [register_gates] {
+  if {[dict get $gates_before $name] ne $gate} {
+    incr moved_registers
+  }
+}
+if {$moved_registers} {
+  utl::error FLW 960 "Skew trim moved $moved_registers registers to another clock gate's branch."
 }
 utl::info FLW 959 [format "Skew trim: %d late leaves moved to an earlier branch, %d buffers toward %.0f ps. Register arrivals at SS %.0f to %.0f ps (%.0f ps spread, before %.0f), mean %.0f ps; %d leaves over 20 ps late." \
   $raised $inserted [expr {$target * 1e12}] [expr {[lindex $all 0] * 1e12}] [expr {[lindex $all end] * 1e12}] \

@@ -99,3 +99,23 @@ or DRC figure. Each row names its record in this folder.
      - core skew 204 ps (SS)
      - ``flat-estimate.rst``
 
+   * - Top, first routed (trim fault)
+     - ``vue``
+     - GDS, full sign-off
+     - -55 (sign-off)
+     - -2,260
+     - -41 (sign-off)
+     - 0
+     - 0 (router)
+     - 28,466 cells, 78.8% of the core with banks
+     - ``vue-final.rst``
+   * - Flat, routed bank and first routed top
+     - both
+     - flat timing in OpenSTA
+     - +303.7 on bank ports (SS)
+     - n/a
+     - -54.6 on bank inputs (FF)
+     - n/a
+     - n/a
+     - core skew 93.9 ps (SS), 94.3 ps (FF)
+     - ``flat-routed.rst``

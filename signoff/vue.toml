@@ -20,6 +20,13 @@ sdc = ["constraints/vue/shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# Registers are 32 bits wide and word aligned, so the interface ignores
+# the byte address bits.
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "byte address bits [1:0] are ignored: every register is a 32-bit word"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

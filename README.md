@@ -10,7 +10,7 @@ a flush the window streams out in vertex order. The design is built in ASAP7
 at 1.125 GHz (889 ps at SS) as a top level `vue` and a bank partition
 `vue_bank` that is hardened once and placed eight times.
 
-![Routed bank partition](runs/vue_bank-route.png)
+![Routed top level with its eight banks](runs/vue-final.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the plan review (`doc/design_review.rst`) and the
@@ -18,51 +18,58 @@ protocol models (`doc/models.rst`).
 
 ## Status
 
-This is the first full pass. The bank is routed to GDS and has had its first
-full sign-off, which ends OPEN: DRC, LVS, equivalence, gate-level simulation
-and setup pass, and three misses stand in `signoff/pending`. The top is
-placed with scan chains and its clock tree and has a clean global route, but
-its detailed route did not finish in this pass, so the top has no GDS or
-sign-off run yet. Nothing is signed off. The RTL is frozen at commit add9b78
-(see the plan, section RTL freeze). The figures below come from the runs
-recorded in `runs/`, made on that RTL with the bank's flow of commit add9b78
-and the top's flow and constraints of commit 525258d.
+This is the first full pass, and nothing is signed off. Both levels are
+routed to GDS by `make` and have had a full sign-off run each, and every
+miss stands in `signoff/pending`. The bank's run ends OPEN on SRAM-abutment
+spacing, IR drop and shift-mode hold. The top's run (routed with 0 router
+violations, LVS clean) found a fault of our own skew trim: 121 registers had
+been put behind the wrong clock gate, so equivalence and the gate-level
+simulation fail and power and IR could not be measured. The trim is fixed in
+commit f2813b8, and the top is being rebuilt from its clock tree with it. The
+RTL is frozen at commit add9b78 (see the plan, section RTL freeze). The bank
+figures come from its flow at commit add9b78, the top figures from its flow
+at commit a9565e8 on that bank, as recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +2.4 ps at sign-off; top -116 ps at global route (drain output) | `vue_bank-route`, `vue-route` |
-| Hold | met at FF | bank: met in functional mode, -20.0 ps in shift mode (open); top: not signed off | `vue_bank-route` |
-| Sustained throughput | at least 3.0 updates per cycle | 3.254 (`FIGURE updates_per_cycle`, workload run) | bank sign-off bench |
+| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +2.4 ps at sign-off; top -55 ps (crossbar heads) | `vue_bank-route`, `vue-final` |
+| Hold | met at FF | bank met in functional mode, -20.0 ps in shift mode; top -41 ps at FF on link to bank inputs | `vue_bank-route`, `vue-final` |
+| Sustained throughput | at least 3.0 updates per cycle | 3.254 (`FIGURE updates_per_cycle`, workload run) | sign-off bench |
 | Peak throughput | 4 updates per cycle | 4 per cycle for 500 cycles (peak run) | `make bench` |
 | Latency, port register to queue write | at most 7 cycles | 6 cycles on every port and bank | `make check-latency` |
 | Cache decision | one cycle | 222 of 222 back-to-back repeats merged | `make check-cache-decision` |
-| Size | about 186,000 cells, 32 SRAMs | 8 x 21,664 routed bank cells + 27,763 top cells at global route = 201,075 (taps and fill aside), 32 SRAMs | `vue_bank-route`, `vue-route` |
+| Size | about 186,000 cells, 32 SRAMs | 201,770 routed cells over the top and eight banks (taps and fill aside), 32 SRAMs | `make check-targets`, `vue-final` |
 | Bank utilization | 52% at the start, about 2:1 | 52.0% at floorplan, 55.0% routed, 74.736 x 149.04 um | `vue_bank-route` |
 | Channels between partitions | at most 12 um | 4.32 to 6.48 um | `check-targets-placed` |
-| SLVT share | at most 32% | 11.9% over both levels, placed; bank 11.0% routed | `check-targets-placed`, `vue_bank-route` |
-| Scan chains | at most 500 flops | bank 7 x 449, top 12 x 424 and 1 x 84; shift simulation passes on the routed bank | `vue_bank-route`, `vue-route` |
-| Core skew | at most 100 ps | 204 ps at SS, 177 ps at FF over both levels (estimate, top at global route); each bank alone 38 ps | `flat-estimate` |
-| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 1.85% (open); top not run | `vue_bank-route` |
+| SLVT share | at most 32% | 11.0% over both levels, routed (22,220 of 201,770 cells) | `make check-targets` |
+| Scan chains | at most 500 flops | bank 7 x 449, top 12 x 423 or 424 and 1 x 84; shift simulation passes on both routed netlists | `vue_bank-route`, `vue-final` |
+| Core skew | at most 100 ps | 93.9 ps at SS, 94.3 ps at FF over 30,225 registers of both levels | `flat-routed` |
+| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 1.85% (open); top not measured (no activity) | `vue_bank-route`, `vue-final` |
 | SRAM power | at least 3.5 mW each | 3.51 mW (estimate on the abstract model) | `vue_bank-route` |
-| Flat setup and hold on partition ports | non-negative | SS: met on every instance; FF: hold -20.3 ps on 10 paths (estimate, top at global route); not run on a routed top | `flat-estimate` |
+| Flat setup and hold on partition ports | non-negative | setup met at SS and FF; hold -39.7 ps at SS and -54.6 ps at FF on bank inputs | `flat-routed` |
 | Four-state outputs after reset | none unknown | 479 signals known from 48 cycles after reset | `make check-four-state` |
 | Coverage | 90% lines and branches | bank 100%; top passes | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | bank 90% and 80%; top 28/30 and 19/20 | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 | bank 90% and 80%; top passes | sign-off `mutants` |
 
 ## Open
 
-- The top's detailed route: each pass takes 17 to 30 minutes on 14 threads,
-  and the first pass left 9,312 violations, mostly on M2. No top GDS, no top
-  sign-off, no flat timing on extracted parasitics of both levels, and no top
-  IR drop yet.
+- The top: rebuild from the clock tree with the fixed skew trim, then sign
+  off again. Its misses in `signoff/pending` are slew on long routed nets,
+  setup on the crossbar heads and update ports, hold on the link to bank
+  inputs, removal on `rst_n` in shift mode, and, until the rebuild,
+  equivalence, gate-level simulation, power and IR.
+- Flat hold on bank inputs (-54.6 ps at FF), which the bank constraint set's
+  second revision answers. It follows this flat run.
 - Bank misses in `signoff/pending`: two M4 spacing errors where the SRAMs of
   a column abut, IR drop 1.85% against 0.5%, and hold in shift mode on input
-  ports (-20 ps).
-- The top's drain output path misses setup by 116 ps at global route.
-- The top's register tree is about 650 ps deep at SS, since the far bank rows
-  cannot be reached any earlier than that less the bank's insertion delay.
-- The bank constraint set is still revision 1. Its second revision follows
-  the flat run on the routed top.
+  ports (-20 ps). A bank run with a gap between the SRAMs, M5 straps every
+  2.7 um (1.35 um in the SRAM channel) and hold repaired to the shift budget
+  is in progress on its own build.
+- The top's register tree is about 640 ps deep at SS, since the far bank rows
+  cannot be reached any earlier than that less the bank's insertion delay,
+  and the 5% derates on it cost the port paths about 65 ps.
+- Detailed routing of the top takes 1 h 44 min on 10 threads, and its global
+  placement 25 minutes.
 - The locked planned sizes (42,000 cells for the bank, 36,000 for the top)
   are twice the specification's estimates. The size check passes against them.
 - Surviving mutants that the specification cannot observe are listed in the

@@ -119,3 +119,13 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - core skew 93.9 ps (SS), 94.3 ps (FF)
      - ``flat-routed.rst``
+   * - Bank, SRAM gap, M5 every 2.7 um, hold to the shift budget
+     - ``vue_bank``
+     - detailed route, stopped after pass 8
+     - +0.3 (tree stage)
+     - 0
+     - +9.6 (tree stage)
+     - 0
+     - 2 (router)
+     - die 74.736 x 149.04 um, 51.9% at floorplan
+     - ``vue_bank-rev2.rst``

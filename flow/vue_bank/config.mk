@@ -77,3 +77,8 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
 export BANK_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
+
+# Routing
+# The router stops after ten passes. Left to its 64, it repeated the last two
+# or three violations for hours.
+export DETAILED_ROUTE_END_ITERATION = 10

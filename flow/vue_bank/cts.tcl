@@ -64,6 +64,12 @@ source $::env(BANK_SDC_FILE)
 utl::info FLW 920 [format "Mean clock arrival at the registers: %.0f ps slow, %.0f ps fast." \
   [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 
+# Shift mode gives every input an earliest arrival of 0 ps, where the
+# functional budget allows 30 ps, and the flow times one mode. Hold is
+# repaired against the earlier of the two.
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -min 0 [delete_from_list [all_inputs] [get_ports clk]]
+
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold

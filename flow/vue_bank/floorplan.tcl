@@ -21,14 +21,17 @@ if {[llength $srams] != 4} {
   utl::error FLW 910 "Expected four fakeram_256x64 instances, found [llength $srams]."
 }
 
+# The two SRAMs of a column stand one grid step apart. Abutted, their M4 pins
+# and obstructions at the shared edge broke the M4 spacing rule.
 set sram_width 16.72
 set sram_height 42.0
 set channel 12.0
+set gap 2.16
 set west_x [ord::dbu_to_microns [$core xMin]]
 set east_x [expr {ceil(($west_x + $sram_width + $channel) / 0.432) * 0.432}]
 set core_middle [ord::dbu_to_microns [expr {([$core yMin] + [$core yMax]) / 2}]]
-set south_y [expr {round(($core_middle - $sram_height) / 2.16) * 2.16}]
-set north_y [expr {$south_y + $sram_height}]
+set south_y [expr {round(($core_middle - $sram_height - $gap / 2) / 2.16) * 2.16}]
+set north_y [expr {$south_y + $sram_height + $gap}]
 
 place_macro -macro_name [lindex $srams 0] -location [list $west_x $south_y] -orientation MY -exact
 place_macro -macro_name [lindex $srams 1] -location [list $west_x $north_y] -orientation MY -exact

@@ -14,10 +14,34 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+# M5 pairs every 2.7 um. Under the reserved bands there are no M6 straps, and
+# the rails there draw their current along M5 from the nearest M6 strap, up
+# to 11 um away. At a 5.4 um pitch the middle of a band dropped 8 mV.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 
+# SRAM channel
+# The rails in the channel between the SRAM columns end at the SRAMs on both
+# sides, so they are fed only from the M5 straps over the channel. A second
+# set of pairs halfway between the first brings the pitch there to 1.35 um.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
+set core_west [ord::dbu_to_microns [$core xMin]]
+set channel_west inf
+set channel_east -inf
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    set channel_west [expr {min($channel_west, [ord::dbu_to_microns [$box xMax]])}]
+  } else {
+    set channel_east [expr {max($channel_east, [ord::dbu_to_microns [$box xMin]])}]
+  }
+}
+set first [expr {ceil(($channel_west - $core_west - 1.65) / 2.7) * 2.7 + 1.65}]
+set pairs [expr {int(($channel_east - $core_west - 0.4 - $first) / 2.7) + 1}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset $first \
+  -number_of_straps $pairs
+
 set core_low [ord::dbu_to_microns [$core yMin]]
 set gap_low $core_low
 set bands {}

@@ -62,9 +62,12 @@ at commit a9565e8 on that bank, as recorded in `runs/`.
   second revision answers. It follows this flat run.
 - Bank misses in `signoff/pending`: two M4 spacing errors where the SRAMs of
   a column abut, IR drop 1.85% against 0.5%, and hold in shift mode on input
-  ports (-20 ps). A bank run with a gap between the SRAMs, M5 straps every
-  2.7 um (1.35 um in the SRAM channel) and hold repaired to the shift budget
-  is in progress on its own build.
+  ports (-20 ps). The bank's flow now leaves a gap between the SRAMs, lays
+  M5 straps every 2.7 um (1.35 um in the SRAM channel) and repairs hold to
+  the shift budget. Its first run with these changes was stopped in detailed
+  route at two violations between queue clock nets, before a database
+  (`vue_bank-rev2`), so the bank in the figures above is still that of
+  commit add9b78, and the top must be placed again on the new bank.
 - The top's register tree is about 640 ps deep at SS, since the far bank rows
   cannot be reached any earlier than that less the bank's insertion delay,
   and the 5% derates on it cost the port paths about 65 ps.

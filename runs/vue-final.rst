@@ -93,23 +93,31 @@ few slow workers.
 Sign-off
 --------
 
-``signoff run signoff/vue.toml`` on this database (recorded in
-``runs/signoff.csv``):
+``signoff run signoff/vue.toml`` on this database (1 h 6 min with ``-j 10``,
+figures recorded in ``runs/signoff.csv``) ended::
+
+   SIGNOFF FAIL vue (not signed off): 19 passed; failed: gatesim, equiv, rtl, structure, power, ir, slack, clocks, electrical; open: levels
 
 ============  =======  ===========================================================
 Check         Result   Figure or cause
 ============  =======  ===========================================================
 routing       pass     no router marker, no open or short
+drc           pass     242 of 1,206 windows; 143,128 markers in 17 rules that stock blocks also break
 lvs           pass     metal and vias traced to the pins of cells and banks
-equiv         fail     121 of 5,167 registers' next states differ (see below)
+crossings     pass     8 of 8, the listed bridge, reset-state and reset crossings
+equiv, rtl    fail     121 of 5,167 registers' next states differ (see below)
 gatesim       fail     every test of the final netlist, for the same cause
 power, ir     error    the workload fails on the final netlist, so there is no activity
-structure     fail     ``apb_paddr[1:0]`` unread (byte address, bits ignored by design)
+structure     fail     ``apb_paddr[1:0]`` unread (the interface ignores them); now listed
 electrical    fail     slew over 320 ps at 183 pins at SS (worst 456 ps), long data nets between placement buffers
 slack         fail     setup -55 ps (crossbar heads, 91 endpoints); hold -41 ps at FF on link to bank inputs (194 endpoints); removal in shift mode -134 ps on ``rst_n``
 clocks        fail     clock slew 161 ps at TT against 60 ps on 7 pins, on the moved leaves
-bench, coverage, mutants, sdc, constrained, exceptions, crossings  pass  ...
+levels        open     the bank's own sign-off is OPEN
 ============  =======  ===========================================================
+
+Bench, coverage, mutants, design, size, placement, grid, macros, corners,
+parasitics, sdc, constrained, exceptions and goals pass. With the unread
+inputs listed, ``--only structure`` passes.
 
 The equivalence check and the gate-level simulation found the same fault.
 The skew trim moves a late leaf onto the input net of the nearest early leaf.

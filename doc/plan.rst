@@ -267,9 +267,11 @@ SRAMs form a 2 x 2 cluster against the west edge, centred vertically. A
 therefore flipped (MY) and the east column is not, and both face a shared
 channel of 12 um. The channel holds the SRAM interface registers, the
 read-modify-write stages and the hold buffers that the SRAM pins need. The
-cluster is 16.72 + 12 + 16.72 = 45.44 um wide and 2 x 42 = 84 um tall. That
-leaves bands of (144 - 84) / 2 = 30 um above and below it and a column of
-72 - 45.44 = 26.56 um up to the port edge, which queue and cache share.
+two SRAMs of a column stand 2.16 um apart, since abutted SRAMs put the lowest
+pin of the upper one within M4 spacing of the lower one. The cluster is
+16.72 + 12 + 16.72 = 45.44 um wide and 2 x 42 + 2.16 = 86.16 um tall. That
+leaves bands of about (144 - 86) / 2 = 29 um above and below it and a column
+of 72 - 45.44 = 26.56 um up to the port edge, which queue and cache share.
 
 All bank ports (102 inputs and 76 outputs with seven scan chains) lie on the
 spine-facing edge, and a mirrored instance flips about the spine axis. The
@@ -507,7 +509,12 @@ Level         Share  Path
 Total         3.0%
 ============  =====  ========================================
 
-The top takes the larger share because its mesh dominates the drop. In ASAP7
+The top takes the larger share because its mesh dominates the drop. Inside
+the bank the reserved M6 bands leave the rails under them, up to 11 um from
+the nearest M6 strap, to draw their current along M5, and the rails of the
+SRAM channel end at the SRAMs on both sides. The bank's M5 pairs therefore
+stand every 2.7 um, and every 1.35 um over the channel. With pairs every
+5.4 um the first routed bank dropped 1.85%. In ASAP7
 the M8 and M9 layers have an 80 nm pitch, thin for a power layer. At about
 1.5 W/mm2 and bumps 50 um apart, single feed points would give about 2.5 to
 2.7% at the top, while a bank's own drop is about 0.2%. Each bump is

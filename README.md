@@ -90,7 +90,7 @@ is in this repository.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function, coverage and mutants at both levels, bank flow through placement with its checks and early sign-off, top synthesis and its early sign-off, the RTL checks, model self-test |
-| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (hours, outside CI) |
+| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; not yet run end to end, about 6.5 hours on 15 cores from this pass's stage times) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make rtl-checks` | Four-state simulation, latency and cache decision, each with its fault run |
 | `make check-scan-bank`, `check-scan-top` | Scan shift simulation of the routed netlists |

@@ -100,8 +100,7 @@ is in this repository.
 | `make model` | The two Murphi models and their fault runs (outside CI, about 4 minutes) |
 
 `.ci/run` installs the packages it needs and calls `make ci`, which ends with
-a line `ci: N passed, N failed`. From an empty build folder it took 28
-minutes on 15 cores before this pass added the placed bank's views and the
-RTL checks (about 3 minutes more). Each flow stage keeps the content hashes
+a line `ci: N passed, N failed`. From an empty build folder it took 31
+minutes on the last landing, against the aim of 20. Each flow stage keeps the content hashes
 of its inputs, so a new checkout reuses a build folder whose inputs have not
 changed.

@@ -79,6 +79,8 @@ export BANK_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
 # Routing
+export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/global_route.tcl
+
 # The router stops after ten passes. Left to its 64, it repeated the last two
 # or three violations for hours.
 export DETAILED_ROUTE_END_ITERATION = 10

@@ -26,7 +26,7 @@ BANK_SYNTH_INPUTS = $(BANK_RTL_FILES) constraints/vue_bank/func.sdc flow/vue_ban
 BANK_FLOORPLAN_INPUTS = flow/vue_bank/outline.tcl flow/lib/scan_flops.tcl flow/lib/wire_rc.tcl flow/vue_bank/floorplan.tcl flow/vue_bank/pdn.tcl
 BANK_PLACE_INPUTS = flow/lib/scan_chains.tcl flow/vue_bank/place.tcl
 BANK_CTS_INPUTS = flow/vue_bank/pre_cts.tcl flow/vue_bank/cts.tcl
-BANK_ROUTE_INPUTS =
+BANK_ROUTE_INPUTS = flow/vue_bank/global_route.tcl
 BANK_FINAL_INPUTS =
 
 BANK_TOOLS = $$(yosys -V | head -1); $$(openroad -version 2>/dev/null | head -1); dont_use $(BANK_DONT_USE)

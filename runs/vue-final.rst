@@ -6,8 +6,15 @@ at commit a9565e8, on the RTL of commit add9b78 and on the views of the
 routed bank (bank flow of commit add9b78). It reached a clean detailed route
 and GDS, and had its first full sign-off. That sign-off found a fault of our
 own skew trim, which had put 121 registers behind the wrong clock gate. The
-fix is in commit f2813b8, and the top is being rebuilt from its clock tree
-with it.
+fix is in commit f2813b8. A rebuild from the clock tree with it (flow variant
+``trim2``) moved ten late leaves, all within their own gates, and passed the
+trim's new check::
+
+   [INFO FLW-0959] Skew trim: 10 late leaves moved to an earlier branch, 441 buffers toward 485 ps. Register arrivals at SS 469 to 516 ps (47 ps spread, before 215), mean 487 ps; 4 leaves over 20 ps late.
+
+Its global route had no overflow. It was stopped there, since the bank's
+flow changed after it (``vue_bank-rev2``) and moved the bank's pins, so the
+top must be placed again on the new bank in any case.
 
 .. image:: vue-final.png
 

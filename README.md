@@ -25,7 +25,8 @@ spacing, IR drop and shift-mode hold. The top's run (routed with 0 router
 violations, LVS clean) found a fault of our own skew trim: 121 registers had
 been put behind the wrong clock gate, so equivalence and the gate-level
 simulation fail and power and IR could not be measured. The trim is fixed in
-commit f2813b8, and the top is being rebuilt from its clock tree with it. The
+commit f2813b8, and the top must now be rebuilt with it on the bank's new
+flow, whose first run moved the bank's pins. The
 RTL is frozen at commit add9b78 (see the plan, section RTL freeze). The bank
 figures come from its flow at commit add9b78, the top figures from its flow
 at commit a9565e8 on that bank, as recorded in `runs/`.
@@ -53,8 +54,8 @@ at commit a9565e8 on that bank, as recorded in `runs/`.
 
 ## Open
 
-- The top: rebuild from the clock tree with the fixed skew trim, then sign
-  off again. Its misses in `signoff/pending` are slew on long routed nets,
+- The top: rebuild on the new bank's views with the fixed skew trim, then
+  sign off again. Its misses in `signoff/pending` are slew on long routed nets,
   setup on the crossbar heads and update ports, hold on the link to bank
   inputs, removal on `rst_n` in shift mode, and, until the rebuild,
   equivalence, gate-level simulation, power and IR.

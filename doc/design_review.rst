@@ -96,7 +96,7 @@ current design, or says that it has not been run yet.
        over the inner banks.
      - Top-level global route with no overflow, congestion map in the run
        records
-     - pass: the top's second global route had no overflow once M5 and M7 kept 10% in reserve (run record of the top's route)
+     - pass: the top's global route had no overflow once M5 and M7 kept 10% in reserve, and its detailed route ended with no violation (run records of the top's route and of the first routed top)
    * - R9
      - medium
      - With bumps 50 um apart and single feed points, the top alone drops
@@ -104,7 +104,7 @@ current design, or says that it has not been run yet.
      - The 3% is split as 2.5% for the top and 0.5% for the bank, with each
        bump given as its pad footprint.
      - Sign-off IR drop at both levels
-     - open: the bank drops 1.85% against its 0.5% in its first sign-off, the top is not measured yet
+     - open: the bank drops 1.85% against its 0.5% in its first sign-off; the top's first sign-off had no activity to measure, since its final netlist failed the workload
    * - R10
      - medium
      - The SRAM's abstract Liberty already gives 3.16 mW with its clock
@@ -119,7 +119,7 @@ current design, or says that it has not been run yet.
        the middle of the end banks' port edge.
      - Figures corrected.
      - The floorplan scripts report the real outline
-     - pending
+     - pass: the bank's floorplan check reports a die of 74.736 x 149.04 um, and the top's a 30.024 um spine and rows at 30.24 to 643.68 um in a 664.2 um die
    * - S1
      - high
      - Only this engine is reset during a drain, with ``rst_n`` falling 300 ps

@@ -186,6 +186,7 @@ dict for {leaf values} [leaf_registers $latencies] {
     incr late
   }
 }
+
 # Every register must still sit behind the clock gate it had before.
 set moved_registers 0
 dict for {name gate} [register_gates] {

@@ -26,10 +26,10 @@ violations, LVS clean) found a fault of our own skew trim: 121 registers had
 been put behind the wrong clock gate, so equivalence and the gate-level
 simulation fail and power and IR could not be measured. The trim is fixed in
 commit f2813b8, and the top must now be rebuilt with it on the bank's new
-flow, whose first run moved the bank's pins. The
-RTL is frozen at commit add9b78 (see the plan, section RTL freeze). The bank
-figures come from its flow at commit add9b78, the top figures from its flow
-at commit a9565e8 on that bank, as recorded in `runs/`.
+flow, whose first run moved the bank's pins. The RTL is frozen at commit
+add9b78 (see the plan, section RTL freeze). The bank figures come from its
+flow at commit add9b78, the top figures from its flow at commit a9565e8 on
+that bank, as recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

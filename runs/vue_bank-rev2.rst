@@ -62,3 +62,25 @@ ten passes, as the top's does. More of M2 and M3 reserved in the bank's
 global route, as on the top, would keep the extra M5 straps from crowding
 the lower layers. The bank is then routed and signed off again, and the top
 is rebuilt on its views.
+
+Second run
+----------
+
+A second run from synthesis on the committed flow, which adds the ten-pass
+limit and the route-only reserves on M2 and M3, reached detailed routing with
+``NUM_CORES=14``. Its global route had no overflow and moved wiring up:
+
+======  ==========  ==========
+Layer   First run   Second run
+======  ==========  ==========
+M2      64,887      50,528
+M3      100,982     84,706
+M4      22,490      35,197
+M5      31,910      48,634
+======  ==========  ==========
+
+(global route demand in tracks). Its first detailed pass left 6,995
+violations in 16 minutes, against 8,020 in the first run, 2,058 of them
+end-of-line keep-outs on M2. The run had not finished when this pass ended,
+so it gives no routed database either.
+

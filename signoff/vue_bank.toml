@@ -26,41 +26,42 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
-# Port budgets, revision 1
-# A top-side link register stands beside every pin, so each input arrives 30
-# to 80 ps after the mean clock edge, and each output leaves 50 ps for the
-# outside path and holds for 10 ps after the edge.
+# Port budgets, revision 2
+# A top-side link register stands beside every pin. Each input arrives -40 to
+# 125 ps after the mean clock edge, and each output leaves 120 ps for the
+# outside path and holds for 55 ps after the edge, which covers the clock
+# window that the top holds each bank to.
 [[timing.port]]
 name = "req*"
 modes = ["func"]
-input_ns = [0.030, 0.080]
-output_ns = [-0.010, 0.050]
+input_ns = [-0.040, 0.125]
+output_ns = [-0.055, 0.120]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.030, 0.080]
+input_ns = [-0.040, 0.125]
 
 [[timing.port]]
 name = "cfg*"
 modes = ["func"]
-input_ns = [0.030, 0.080]
+input_ns = [-0.040, 0.125]
 
 [[timing.port]]
 name = "cmd*"
 modes = ["func"]
-input_ns = [0.030, 0.080]
+input_ns = [-0.040, 0.125]
 
 [[timing.port]]
 name = "sts*"
 modes = ["func"]
-output_ns = [-0.010, 0.050]
+output_ns = [-0.055, 0.120]
 
 [[timing.port]]
 name = "drn*"
 modes = ["func"]
-input_ns = [0.030, 0.080]
-output_ns = [-0.010, 0.050]
+input_ns = [-0.040, 0.125]
+output_ns = [-0.055, 0.120]
 
 # Scan ports in functional mode, at half the core period
 [[timing.port]]

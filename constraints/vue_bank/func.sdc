@@ -1,4 +1,4 @@
-# vue_bank functional mode, constraint revision 1 (ps, fF)
+# vue_bank functional mode, constraint revision 2 (ps, fF)
 
 source /opt/signoff/sdc.tcl
 
@@ -41,40 +41,45 @@ set_load 5 [all_outputs]
 
 # Link budgets
 # A top-side link register beside the bank's pins launches every input and
-# captures every output. At SS its clock to QN and the inverter behind it take
-# 69 ps, and up to 25 um of wire to the pin adds under 10 ps, so an input
-# arrives 80 ps after the edge. At FF the same path takes 34 ps, so 30 ps is
-# the earliest. An output has the link register's setup (16 ps at SS), the wire
-# and one top-side buffer to cover, 50 ps in all. Its hold (8 ps at FF) is kept
-# with no credit for the wire, so the earliest output delay is -10 ps.
+# captures every output. Its clock to QN and the inverter behind it take 69 ps
+# at SS and 34 ps at FF, and up to 25 um of wire to the pin adds under 10 ps.
+# Revision 2 comes from flat timing of both routed levels, where the bank's
+# registers were clocked up to about 30 ps after their link registers at FF
+# and inputs missed hold by up to 54.6 ps against revision 1. The top now
+# holds each bank's mean register arrival to between 20 ps before and 45 ps
+# after the mean arrival at its link registers, at SS and at FF, and keeps
+# each link register within 25 ps of that mean. An input then arrives between
+# 34 - 45 - 25 = -36 ps and 69 + 10 + 20 + 25 = 124 ps, and an output must
+# reach the link register's setup (16 ps), the wire and a buffer (34 ps) up to
+# 45 + 25 ps early, and hold its old value until 8 + 20 + 25 ps after the edge.
 set outside [at_mean_arrival clk]
 
 # Requests and credit
 set request_inputs [get_ports {req_valid req_index[*] req_value[*]}]
-set_input_delay {*}$outside -max 80 $request_inputs
-set_input_delay {*}$outside -min 30 $request_inputs
-set_output_delay {*}$outside -max 50 [get_ports req_credit]
-set_output_delay {*}$outside -min -10 [get_ports req_credit]
+set_input_delay {*}$outside -max 125 $request_inputs
+set_input_delay {*}$outside -min -40 $request_inputs
+set_output_delay {*}$outside -max 120 [get_ports req_credit]
+set_output_delay {*}$outside -min -55 [get_ports req_credit]
 
 # Reset, configuration, commands and status
 set control_inputs [get_ports {rst_n cfg_op cfg_init[*] cmd_init cmd_flush}]
 set status_outputs [get_ports {sts_done sts_merge sts_rmw}]
-set_input_delay {*}$outside -max 80 $control_inputs
-set_input_delay {*}$outside -min 30 $control_inputs
-set_output_delay {*}$outside -max 50 $status_outputs
-set_output_delay {*}$outside -min -10 $status_outputs
+set_input_delay {*}$outside -max 125 $control_inputs
+set_input_delay {*}$outside -min -40 $control_inputs
+set_output_delay {*}$outside -max 120 $status_outputs
+set_output_delay {*}$outside -min -55 $status_outputs
 
 # Drain
 set drain_inputs [get_ports {drn_req drn_addr[*] drn_clear}]
 set drain_outputs [get_ports {drn_valid drn_data[*]}]
-set_input_delay {*}$outside -max 80 $drain_inputs
-set_input_delay {*}$outside -min 30 $drain_inputs
-set_output_delay {*}$outside -max 50 $drain_outputs
-set_output_delay {*}$outside -min -10 $drain_outputs
+set_input_delay {*}$outside -max 125 $drain_inputs
+set_input_delay {*}$outside -min -40 $drain_inputs
+set_output_delay {*}$outside -max 120 $drain_outputs
+set_output_delay {*}$outside -min -55 $drain_outputs
 
 # Test ports, timed in this mode at half the core period
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max 445 $test_inputs
-set_input_delay {*}$outside -min 0 $test_inputs
+set_input_delay {*}$outside -min -40 $test_inputs
 set_output_delay {*}$outside -max 445 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -55 [get_ports {scan_out[*]}]

@@ -1,4 +1,4 @@
-# vue_bank scan shift mode, constraint revision 1 (ps, fF)
+# vue_bank scan shift mode, constraint revision 2 (ps, fF)
 
 source /opt/signoff/sdc.tcl
 
@@ -25,9 +25,11 @@ set_case_analysis 1 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Every port at half the shift period
+# Every port at half the shift period. The earliest arrivals are those of
+# the functional mode, since the same top-side registers and clock tree serve
+# both modes.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 5000 [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$outside -min 0 [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay {*}$outside -min -40 [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_output_delay {*}$outside -min -55 [all_outputs]

@@ -57,18 +57,45 @@ foreach entry $::sram_clocks {
     [ord::dbu_to_microns $nearest_distance]]
 }
 
+# Gated branches without the root rule
+# The tree builder gives the root net of every gated branch the double
+# spacing rule. The queue's 40 gates stand within about 8 x 6 um, next to the
+# write pointer's decoder, so 80 such nets of 15 to 45 um met there, and the
+# router repeated an M4 short and spacing between two of them for every pass.
+# The rule guards long trunks. These nets stay inside one queue or cache
+# entry, so they take the default rule.
+set gated_nets 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pending [list [[$inst findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr gated_nets
+    }
+    foreach pin [$net getITerms] {
+      set load [$pin getInst]
+      if {[$pin isInputSignal] && [string match BUF* [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+}
+utl::info FLW 924 "Default rule on $gated_nets gated clock nets."
+
 # The SDC measures the mean clock arrival at the registers once the tree is
 # built, so it is read again here. ORFS has unset SDC_FILE by this stage.
 set ::clock_tree_built 1
 source $::env(BANK_SDC_FILE)
 utl::info FLW 920 [format "Mean clock arrival at the registers: %.0f ps slow, %.0f ps fast." \
   [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
-
-# Shift mode gives every input an earliest arrival of 0 ps, where the
-# functional budget allows 30 ps, and the flow times one mode. Hold is
-# repaired against the earlier of the two.
-set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -min 0 [delete_from_list [all_inputs] [get_ports clk]]
 
 estimate_parasitics -placement
 repair_timing_helper -setup

@@ -20,8 +20,14 @@ if {[file exists $::env(RESULTS_DIR)/$::env(ABSTRACT_SOURCE).spef]} {
   estimate_parasitics -placement
 }
 
+file mkdir $::env(BANK_VIEWS)
+
+# Mean register arrival, which the top's bank trunk balances against
+set arrival [open $::env(BANK_VIEWS)/vue_bank_$corner.arrival w]
+puts $arrival [format %.2f [mean_clock_arrival clk]]
+close $arrival
+
 # write_timing_model counts the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]
-file mkdir $::env(BANK_VIEWS)
 write_timing_model -library_name vue_bank_$corner $::env(BANK_VIEWS)/vue_bank_$corner.lib
 utl::info FLW 943 "Timing view $::env(BANK_VIEWS)/vue_bank_$corner.lib."

@@ -1,0 +1,83 @@
+Bank constraint set, revision 2
+===============================
+
+The bank constraint set (``constraints/vue_bank/func.sdc`` and
+``shift.sdc``) has two revisions. Revision 1 was budgeted from the
+floorplan and took the link registers and the bank's registers to share one
+mean clock arrival. Revision 2 comes from flat timing of both routed levels
+(``flat-routed``: the first routed top, flow of commit a9565e8, and the
+routed bank of commit add9b78, each read with its sign-off SPEF, functional
+mode, SS and FF each in a session of its own). It is the last revision, and
+it holds unchanged for all eight instances.
+
+Flat figures
+------------
+
+Worst slack in ps of the paths through each instance's ports, from
+``flat_timing.rpt``:
+
+=========  ====  ===  ======  ==========  ==========  ===========  ===========
+Instance   Side  Row  Place   In hold SS  In hold FF  Out hold SS  Out hold FF
+=========  ====  ===  ======  ==========  ==========  ===========  ===========
+u_bank0    west  0    end     33.3        -12.7       78.3         33.5
+u_bank1    east  0    end     17.9        -14.5       82.5         28.4
+u_bank2    west  1    centre  -27.0       -15.0       133.9        52.3
+u_bank3    east  1    centre  -34.7       -17.3       100.0        26.3
+u_bank4    west  2    centre  -35.6       -24.4       119.3        53.8
+u_bank5    east  2    centre  -39.7       -28.5       119.1        48.7
+u_bank6    west  3    end     -22.0       -43.0       103.2        55.9
+u_bank7    east  3    end     -20.4       -54.6       113.1        51.9
+=========  ====  ===  ======  ==========  ==========  ===========  ===========
+
+Setup was met on every bank port path, with at least 303 ps at SS (outputs
+of ``u_bank2``) and 555 ps at FF. The launch-minus-capture clock skew of the
+worst path of each port group ran from -81 to +36 ps at SS and from -64 to
++50 ps at FF on the inputs, and from -30 to +71 ps at SS and -32 to +60 ps at
+FF on the outputs. The mean register arrivals of the rows at FF (row 3 about
+30 ps after its link registers) show the cause: the top's bank trunk was
+balanced at SS only, and its long wires speed up less at FF than the
+register tree does.
+
+Derivation
+----------
+
+Revision 2 states the clock alignment as a window that the top must meet at
+both corners, instead of a single arrival:
+
+* each bank's mean register arrival lies between 20 ps before and 45 ps
+  after the mean arrival at its link registers, at SS and at FF;
+* each link register lies within 25 ps of its bank's link mean.
+
+The window covers the offsets seen in the flat run (about 30 ps late at FF,
+a few ps at SS) with 15 ps to spare on the late side for the rebuilt top,
+whose trunk is now balanced at both corners. The top-side figures are those
+of revision 1: the link register's clock to QN and its inverter take 69 ps
+at SS and 34 ps at FF, its setup is 16 ps and its hold 8 ps, and the wire and
+one buffer to the pin take up to 34 ps (10 ps of it on inputs).
+
+=================  ======  ======  ====================================
+Budget (ps)        Rev. 1  Rev. 2  Revision 2 from the window
+=================  ======  ======  ====================================
+Input, latest      80      125     69 + 10 + 20 + 25 = 124
+Input, earliest    30      -40     34 - 45 - 25 = -36
+Output, latest     50      120     16 + 34 + 45 + 25 = 120
+Output, earliest   -10     -55     -(8 + 20 + 25) = -53
+=================  ======  ======  ====================================
+
+The earliest input arrival moves by 70 ps, which covers the worst flat miss
+of 54.6 ps at FF with 15 ps to spare. The latest figures cost nothing in the
+bank, whose port paths had over 450 ps of setup to spare. Shift mode keeps
+half the shift period as its latest figures and takes the functional
+earliest ones, since the same link registers and trees serve both modes.
+The test ports keep their functional latest figure (half the core period)
+and take the same earliest ones.
+
+What follows
+------------
+
+The bank's hold repair now works against -40 ps on every input and -55 ps on
+every output, which covers the shift mode's 0 ps as well, so the flow no
+longer overrides the input minimum for shift. The top's bank trunk
+(``bank_clocks.tcl``) places each row's delay stages toward the window's
+middle, judged at SS and FF together, and reports any row outside it. Flat
+timing on the rebuilt levels is the check that the window holds.

@@ -288,7 +288,8 @@ so the ports of both banks face the spine between them. The spine is 30 um wide
 with the crossbar and the drain mux at its centre. A south strip of 30 um
 holds the update ports and the ingress, with the register block and the APB
 pins in its west corner. A north strip of 20 um holds the drain buffer and
-port. Channels between rows may be at most 12 um wide, and the plan uses
+port. The clock port stands on the west edge in the channel between rows 1
+and 2 (see Clocks and modes). Channels between rows may be at most 12 um wide, and the plan uses
 6 um.
 
 ===================  =============================================================
@@ -372,39 +373,65 @@ Setup is closed at SS (0.63 V, 100 C), hold at SS and FF, in both modes and
 with 5% on-chip variation. Each clock has 27 ps of setup and 8 ps of hold
 uncertainty.
 
-The clock enters at the south edge beside the spine. Each bank has its own
-tree, built once with the hardened bank, and its registers see the edge about
-220 ps after the bank's clock pin at SS (140 ps at FF). Inside the bank the
-four SRAM clock pins are taken off the tree builder's view and each is then
-joined to the leaf net of the nearest ungated register, so that the SRAMs see
-the registers' clock. Left to itself, the tree builder gave the SRAMs a macro
-tree of their own.
+The clock enters the west edge at mid-height, in the channel between bank
+rows 1 and 2, and runs along that channel to the middle of the spine. Both
+trees start there. The specification fixes the edges of the update, drain and
+APB ports only. With this entry every bank pin lies within about 320 um of
+the root along the spine, and the far end of the register tree (the APB
+corner) about 420 um, where a port at the south edge left the far rows almost
+560 um of trunk away.
+
+Each bank has its own tree, built once with the hardened bank, and its
+registers see the edge about 220 ps after the bank's clock pin at SS (140 ps
+at FF). Inside the bank the four SRAM clock pins are taken off the tree
+builder's view and each is then joined to the leaf net of the nearest ungated
+register, so that the SRAMs see the registers' clock. Left to itself, the tree
+builder gave the SRAMs a macro tree of their own.
 
 The top's register tree is built by the tree builder with buffers 150 um
-apart, which spans the 664 um spine in fewer stages than its stock spacing.
-Its root stands in the middle of the die, so its registers first see the edge
-anywhere between about 410 and 630 ps at SS. Two steps of our own then even
-it out. Each clock gate's pin moves up its branch by the delay of the gate
-and the buffers behind it, which the tree builder does not count. Each leaf
-buffer whose registers are early gets buffers in front of it until they
-reach the tree's 90th percentile, and a leaf that is more than 20 ps late
-(those near the clock port, at the ends of the longest branches) takes its
-input from a nearby leaf's input net instead. On the top this brought the
-registers to within 48 ps of each other (467 to 516 ps) with about 430
-buffers. The eight bank clock pins are not on that tree. A trunk of our own runs from
+apart. Two steps of our own then even it out. Each clock gate's pin moves up
+its branch by the delay of the gate and the buffers behind it, which the tree
+builder does not count. Each leaf buffer whose registers are early gets
+buffers in front of it until they reach the tree's 90th percentile, and a
+leaf that is more than 20 ps late takes its input from a nearby leaf's input
+net behind the same clock gate instead.
+
+The eight bank clock pins are not on that tree. A trunk of our own runs from
 the clock port to the middle of the spine and from there north and south to a
 driver for each row of two banks, with a buffer at least every 100 um. Each
-row then gets delay stages until its pins plus the bank's insertion delay
-meet the mean clock arrival at the row's link registers. The far rows cannot
-be reached that early, so the register tree is first delayed at its root until
-they can. This is how the registers on both sides of every bank port see
-nearly the same clock, whether the bank is mirrored or not, near the centre or
-at the ends. For example, with a register tree of about 520 ps and a bank
-insertion delay of 231 ps at SS, a row 0 pin must see the edge at about 290 ps,
-while the trunk reaches row 3 at about 390 ps, so six stages of about 25 ps
-go in front of the register tree. Core skew across both levels must stay
-within 100 ps. The bank constraint set's budgets refer to the registers' mean
-clock arrival, so the same set holds on both sides of the pin.
+row then gets delay stages until its banks' mean register arrival lies in the
+middle of the window that the bank constraint set allows, 20 ps before to
+45 ps after the mean arrival at the row's link registers, judged at SS and FF
+together. A row that is late even without stages delays the register tree at
+its root instead. This is how the registers on both sides of every bank port
+see nearly the same clock, whether the bank is mirrored or not, near the
+centre or at the ends.
+
+The depth of the tree matters because each port budget counts from the
+registers' mean clock arrival, and the 5% derates then cost about a tenth of
+that depth on every port path, in setup and in hold alike. The arithmetic at
+SS, with the trunk's measured cost of about 45 ps for each 100 um and its
+buffer:
+
+=============================  ==================  ==================
+Path                           South entry         West entry
+=============================  ==================  ==================
+Port to spine middle           332 um, 150 ps      90 um, 45 ps
+Middle to rows 0 and 3         227 um, 3 stages    227 um, 3 stages
+Bank pin, rows 0 and 3         about 300 ps        about 210 ps
+Bank registers, rows 0 and 3   about 520 ps        about 430 ps
+Register tree, no delay        about 480 ps        about 375 ps
+Delay at the register root     6 stages, 150 ps    about 55 ps
+Register tree as built         about 640 ps        about 430 ps
+Derate cost on a port path     about 65 ps         about 43 ps
+=============================  ==================  ==================
+
+The bank's own 220 ps is now the largest part of the path to the end rows.
+Its gated queue entries reach their registers through three buffers, the
+gate and two more buffers, so a shallower bank tree is the next step if the
+port paths need it. Core skew across both levels must stay within 100 ps.
+The bank constraint set's budgets refer to the registers' mean clock
+arrival, so the same set holds on both sides of the pin.
 
 The queue's clock gates (``vue_clock_gate``, one for each entry) are enabled
 when their entry is written. SRAM clocks are not gated (see Power).
@@ -587,16 +614,41 @@ in wires that end at its link registers, which are paths inside the top. Each
 budget splits one cycle between the top's half of the path and the bank's
 half, with minimum and maximum delays for hold and setup.
 
-Revision 1 is budgeted from the floorplan. The top's half of each port is the
-link register's clock-to-output or setup at SS, plus the wire from the link
-register's region to the pin, estimated from its length on the planned layer.
-The clock latency is the top tree's planned arrival at the bank pin.
-Revision 2 follows one flat run of both levels with extracted parasitics and
-sets each budget from the worst arrival and required time over the eight
-instances at each corner. Its run record gives the flat figures that drove
-it, and no further revision is made. The design is closed when flat setup and
-hold slack is non-negative on every bank port path in every instance at both
-corners. The budget figures are kept in the constraint files.
+Revision 1 was budgeted from the floorplan. The top's half of each port is
+the link register's clock-to-output or setup at SS, plus the wire from the
+link register's region to the pin, estimated from its length on the planned
+layer. It took the link registers and the bank's registers to share one mean
+clock arrival.
+
+Revision 2 follows the flat run of both routed levels (run record
+``flat-routed``). There the bank's registers were clocked up to about 30 ps
+after their link registers at FF, and bank inputs missed hold by up to
+54.6 ps at FF and 39.7 ps at SS, while setup kept at least 303 ps. Revision 2
+therefore states the clock alignment as a window that the top must meet, and
+sets every budget to cover it. The bank's mean register arrival lies between
+20 ps before and 45 ps after the mean arrival at its link registers, at SS
+and at FF, and each link register is within 25 ps of that mean. The link
+register's clock-to-output and inverter take 69 ps at SS and 34 ps at FF, its
+setup 16 ps and its hold 8 ps, and the wire and a buffer to the pin up to
+34 ps.
+
+=================  ==========  ==========  ========================================
+Budget             Rev. 1      Rev. 2      Derivation of revision 2
+=================  ==========  ==========  ========================================
+Input, latest      80 ps       125 ps      69 + 10 + 20 + 25 = 124 ps
+Input, earliest    30 ps       -40 ps      34 - 45 - 25 = -36 ps
+Output, latest     50 ps       120 ps      16 + 34 + 45 + 25 = 120 ps
+Output, earliest   -10 ps      -55 ps      8 + 20 + 25 = 53 ps after the edge
+=================  ==========  ==========  ========================================
+
+The shift mode takes the same earliest arrivals, since the same link
+registers and clock trees serve it. The window is held by the top's bank
+trunk, which balances each row at both corners, and the flat run on the
+final routed levels confirms it. No further revision is made. The design is
+closed when flat setup and hold slack is non-negative on every bank port path
+in every instance at both corners. The budget figures are kept in the
+constraint files, and the record ``bank-constraints-rev2`` gives the flat
+figures behind them.
 
 SLVT cells may make up at most 32% of all cells, and LVT is unrestricted.
 

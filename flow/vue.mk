@@ -27,7 +27,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   $(if $(TOP_RTL_DIR),TOP_RTL_DIR=$(abspath $(TOP_RTL_DIR)))
 
 # Stage inputs
-TOP_BANK_FILES = $(addprefix $(abspath $(TOP_BANK_VIEWS))/,vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib)
+TOP_BANK_FILES = $(addprefix $(abspath $(TOP_BANK_VIEWS))/,vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib vue_bank_slow.arrival vue_bank_fast.arrival)
 TOP_RTL_FILES = $(shell $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/^VERILOG_FILES: //p')
 TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_BANK_FILES) constraints/vue/func.sdc flow/vue/config.mk
 TOP_FLOORPLAN_INPUTS = $(sort $(wildcard $(TOP_ROOT)/flow/lib/*.tcl)) flow/vue/floorplan.tcl flow/vue/scan.tcl flow/vue/pdn.tcl flow/vue/wire_rc.tcl flow/vue/fastroute.tcl

@@ -73,13 +73,17 @@ if {[catch {
 
   # Port sides
   # Each group names its edge and the stretch of that edge where its pins must
-  # lie: update and drain ports within 45 um of the spine's middle, clock and
-  # reset within the spine, APB within 45 um of the south-west corner.
+  # lie: update and drain ports within 45 um of the spine's middle, reset
+  # within the spine, APB within 45 um of the south-west corner, and the clock
+  # on the west edge in the channel between rows 1 and 2.
   set spine_middle [expr {($spine_west + $spine_east) / 2}]
   set reach [ord::microns_to_dbu 45]
+  set channel_low [[[$block findInst u_bank2] getBBox] yMax]
+  set channel_high [[[$block findInst u_bank4] getBBox] yMin]
   foreach {group patterns edge from to} [list \
     update {upd*} south [expr {$spine_middle - $reach}] [expr {$spine_middle + $reach}] \
-    clock {clk rst_n} south $spine_west $spine_east \
+    reset {rst_n} south $spine_west $spine_east \
+    clock {clk} west $channel_low $channel_high \
     drain {drn_*} north [expr {$spine_middle - $reach}] [expr {$spine_middle + $reach}] \
     apb {pclk presetn apb_*} south-west [$die xMin] [expr {[$die xMin] + $reach}] \
     scan {scan_*} south [$die xMin] [$die xMax]] {
@@ -106,6 +110,9 @@ if {[catch {
         }
         north {
           set ok [expr {[$box yMax] == [$die yMax] && $x >= $from && $x <= $to}]
+        }
+        west {
+          set ok [expr {[$box xMin] == [$die xMin] && $y >= $from && $y <= $to}]
         }
         south-west {
           set ok [expr {([$box yMin] == [$die yMin] && $x <= $to) || \

@@ -87,6 +87,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_LIB)/scan_chains.tcl
 # routability inflated the cells. A smaller step converges.
 export MAX_PLACE_STEP_COEF = 1.02
 
+# The placer's routability mode took three rounds of about 450 iterations
+# each, 15 of the step's 25 minutes, and brought its congestion estimate only
+# from 1.15 to 1.08, with 10% of the tiles over. The spine is wiring-bound by
+# design, and the global route with its own reserves has no overflow, so the
+# mode stays off.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Timing repair drops buffers along the nets' straight runs, some over a bank.
 # Legalizing moves them to the nearest free row, up to half a bank and a link
 # fence away.

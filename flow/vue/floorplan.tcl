@@ -43,17 +43,19 @@ foreach name $banks {
 }
 
 # Pins
-# Update ports and the clock and reset enter the south edge around the spine,
-# APB takes the south-west corner and the test ports the south edge east of
-# the update ports. The drain port leaves the north edge above the spine. The
-# constraints stay with the database, and the flow places the pins by them
-# once the cells have a first placement.
+# Update ports and the reset enter the south edge around the spine, APB
+# takes the south-west corner and the test ports the south edge east of the
+# update ports. The drain port leaves the north edge above the spine. The
+# clock enters the west edge in the channel between rows 1 and 2, so that its
+# root stands at the middle of the spine, every bank pin lies within about
+# 320 um of it along the spine, and only the APB corner lies farther. The constraints stay with the database, and the
+# flow places the pins by them once the cells have a first placement.
 set spine_middle [expr {$die_width / 2}]
 set south_pins {
   apb   0.01 0.22 {pclk presetn apb_*}
   lane0 0.26 0.37 {upd0_*}
   lane1 0.37 0.48 {upd1_*}
-  clock 0.48 0.52 {clk rst_n}
+  reset 0.48 0.52 {rst_n}
   lane2 0.52 0.63 {upd2_*}
   lane3 0.63 0.74 {upd3_*}
   test  0.77 0.99 {scan_*}
@@ -62,6 +64,11 @@ foreach {group from to pins} $south_pins {
   set_io_pin_constraint -region [format "bottom:%.2f-%.2f" [expr {$from * $die_width}] [expr {$to * $die_width}]] \
     -pin_names $pins
 }
+set channel_low [ord::dbu_to_microns [[[$block findInst u_bank2] getBBox] yMax]]
+set channel_high [ord::dbu_to_microns [[[$block findInst u_bank4] getBBox] yMin]]
+set_io_pin_constraint -region [format "left:%.2f-%.2f" [expr {$channel_low + 1}] [expr {$channel_high - 1}]] \
+  -pin_names {clk}
+
 # The drain pins stay within 20 um of the spine's middle, so that drn_ready's
 # fan-out to the 64-bit port register spans a short stretch of the north strip.
 set_io_pin_constraint -region [format "top:%.2f-%.2f" [expr {$spine_middle - 20}] [expr {$spine_middle + 20}]] \

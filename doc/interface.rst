@@ -547,3 +547,10 @@ which reach top-level scan ports. With ``scan_en`` high the chains shift at
 10 ns on both clocks. Clock gates are transparent while ``scan_en`` is high.
 While ``scan_mode`` is low, the ``scan_in`` bits of the bank chains (from bit
 ``TOP_SCAN_CHAINS`` up) are ignored and their ``scan_out`` bits read 0.
+
+``rst_n`` and ``presetn`` are held high for every cycle in which ``scan_en``
+is high. A test applies a reset only with ``scan_en`` low, and releases it at
+least one cycle of the slower clock before ``scan_en`` rises again, so no
+reset pin changes during shift. With ``scan_mode`` high a reset pin then
+reaches the flops' synchronous resets directly, through the bypass of its
+synchronizer.

@@ -15,6 +15,7 @@ all: bank-place
 -include scripts/scan_checks.mk
 -include scripts/target_checks.mk
 -include scripts/flat_timing.mk
+-include scripts/handoff.mk
 
 # Function at both levels
 bench:

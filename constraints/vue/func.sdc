@@ -26,7 +26,17 @@ if {![info exists ::env(FLOW_TEST_INPUTS_FREE)]} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The step that writes the top's timing views sets clock_driver to 0 before it
+# reads this file. write_timing_model would count the clock ports' driver into
+# every arc.
+if {![info exists ::clock_driver]} {
+  set ::clock_driver 1
+}
+set driven_inputs [all_inputs]
+if {!$::clock_driver} {
+  set driven_inputs [delete_from_list $driven_inputs [get_ports {clk pclk}]]
+}
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $driven_inputs
 set_load 5 [all_outputs]
 
 set core [at_mean_arrival clk]

@@ -3,7 +3,9 @@ Plan review
 
 The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review of the plan
-added cases S1 to S4. Each row gives the failing case, its severity, the fix
+added cases S1 to S4. The clock entry and revision 2 of the bank constraint
+set changed the architecture after the first routed run, and a third review,
+again from the requirements and the plan alone, added cases C1 to C6. Each row gives the failing case, its severity, the fix
 now in the design and the test or run that covers it. Runs named in the last
 column are runs of the top-level testbench (``+test=NAME``) unless stated
 otherwise. The "Status" column gives the result of that test or run on the
@@ -162,3 +164,61 @@ current design, or says that it has not been run yet.
      - Run ``core_reset`` (a read overlapping the reset returns the old value
        or ``PSLVERR``)
      - passes
+   * - C1
+     - high (as written)
+     - The plan said that each port's inside share covers the clock latency.
+       Read so, the drain output register at about 430 ps plus its
+       clock-to-output misses the 417 ps share by about 100 ps.
+     - Every port budget counts from the registers' mean clock arrival, so
+       the latency cancels and only the register's offset from that mean and
+       the derates on the clock path remain. The plan now says so.
+     - Sign-off port budgets and setup on the rebuilt top
+     - open: the top is being rebuilt
+   * - C2
+     - high
+     - The first revision 2 budgets (-40 ps input, -55 ps output earliest)
+       left out the 5% derates on the clock paths that the link registers and
+       the bank do not share, about 350 ps at FF. A bank at the late end of
+       the window then takes an input at -55 ps against its -40 ps budget.
+     - The earliest figures include 18 ps of derate at FF and the latest
+       28 ps at SS: inputs -60 to 160 ps, outputs -75 to 150 ps. The bank's
+       final route started again from synthesis on this set.
+     - Flat timing at SS and FF on the final routed levels
+     - open: the bank is being rebuilt
+   * - C3
+     - low
+     - The latest input figure counted 10 ps of wire where the plan gave
+       34 ps for the wire and a buffer.
+     - Inputs reach the pin over the link strip's wire alone (under 10 ps),
+       outputs over a wire and a buffer (34 ps). The plan now states both, and
+       the latest input figure carries the derate too (160 ps).
+     - Bank sign-off port budgets, flat timing
+     - open
+   * - C4
+     - medium
+     - The end rows get no delay stages of their own, so only the root delay
+       moves them, and it moves SS and FF together. A trunk whose delay falls
+       less from SS to FF than the register tree's leaves an end row inside
+       the window at one corner and outside it at the other.
+     - The trunk reports every row's offset at SS and FF and warns when one
+       lies outside the window, and rows are set toward the window's middle
+       at both corners. Clocking each row's link registers from that row's
+       trunk driver would make both sides track; it is kept in reserve if the
+       offsets at the tree stage need it.
+     - Tree-stage offsets of the rebuilt top, flat timing at SS and FF
+     - open
+   * - C5
+     - low
+     - Two banks at the two ends of the window stand 65 ps apart, which
+       leaves 35 ps of the 100 ps core skew for the spread inside a bank.
+     - The window bounds timing, and the trunk aims every row at its middle.
+       Core skew is checked on its own in flat timing.
+     - Flat timing (core skew at SS and FF)
+     - open
+   * - C6
+     - low
+     - The plan's table of clock arrivals for the south and west entries
+       did not add up between its rows (90 ps against 105 ps).
+     - The table gives each segment at the tree stage of the rebuilt top.
+     - The top's tree-stage report
+     - open

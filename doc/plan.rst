@@ -597,9 +597,11 @@ Ports                  External delay  Left inside in ``func``
 ``scan*`` in ``func``  444.5 ps        889 - 444.5 - 27 = 417.5 ps
 =====================  ==============  ==============================
 
-The inside share covers the clock latency, the wire to the port's register
-and that register's setup or clock-to-output. Each top port is registered
-next to its edge, which keeps these paths short.
+Each budget counts from the registers' mean clock arrival, so the inside
+share covers the port register's offset from that mean, the 5% derates on
+the clock path, the wire to the port's register and that register's setup
+or clock-to-output. Each top port is registered next to its edge, which
+keeps these paths short.
 
 Bank constraint set
 ~~~~~~~~~~~~~~~~~~~
@@ -629,17 +631,21 @@ sets every budget to cover it. The bank's mean register arrival lies between
 20 ps before and 45 ps after the mean arrival at its link registers, at SS
 and at FF, and each link register is within 25 ps of that mean. The link
 register's clock-to-output and inverter take 69 ps at SS and 34 ps at FF, its
-setup 16 ps and its hold 8 ps, and the wire and a buffer to the pin up to
-34 ps.
+setup 16 ps and its hold 8 ps. The wire from a link register to an input pin
+takes under 10 ps, and the wire and a buffer from an output pin to the link
+register up to 34 ps. The window holds mean arrivals, so the 5% derates on
+the clock paths that the two sides do not share (the link side of the
+register tree and the bank trunk after their common point, about 350 ps at
+FF and 560 ps at SS) add 18 ps at FF and 28 ps at SS.
 
-=================  ==========  ==========  ========================================
+=================  ==========  ==========  ============================================
 Budget             Rev. 1      Rev. 2      Derivation of revision 2
-=================  ==========  ==========  ========================================
-Input, latest      80 ps       125 ps      69 + 10 + 20 + 25 = 124 ps
-Input, earliest    30 ps       -40 ps      34 - 45 - 25 = -36 ps
-Output, latest     50 ps       120 ps      16 + 34 + 45 + 25 = 120 ps
-Output, earliest   -10 ps      -55 ps      8 + 20 + 25 = 53 ps after the edge
-=================  ==========  ==========  ========================================
+=================  ==========  ==========  ============================================
+Input, latest      80 ps       160 ps      20 + 25 + 69 x 1.05 + 10 + 28 = 155 ps (SS)
+Input, earliest    30 ps       -60 ps      34 x 0.95 - 45 - 25 - 18 = -56 ps (FF)
+Output, latest     50 ps       150 ps      16 + 34 + 45 + 25 + 28 = 148 ps (SS)
+Output, earliest   -10 ps      -75 ps      8 + 20 + 25 + 18 = 71 ps after the edge (FF)
+=================  ==========  ==========  ============================================
 
 The shift mode takes the same earliest arrivals, since the same link
 registers and clock trees serve it. The window is held by the top's bank

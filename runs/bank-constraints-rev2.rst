@@ -52,30 +52,48 @@ The window covers the offsets seen in the flat run (about 30 ps late at FF,
 a few ps at SS) with 15 ps to spare on the late side for the rebuilt top,
 whose trunk is now balanced at both corners. The top-side figures are those
 of revision 1: the link register's clock to QN and its inverter take 69 ps
-at SS and 34 ps at FF, its setup is 16 ps and its hold 8 ps, and the wire and
-one buffer to the pin take up to 34 ps (10 ps of it on inputs).
+at SS and 34 ps at FF, its setup is 16 ps and its hold 8 ps, the wire from
+the link register to an input pin takes under 10 ps, and the wire and one
+buffer from an output pin to the link register up to 34 ps. The window is
+stated on mean arrivals, so the 5% derates on the clock paths that the two
+sides do not share come on top: about 350 ps of them at FF (the link side
+of the register tree and the bank trunk after their common point) and about
+560 ps at SS, which cost 18 ps and 28 ps.
 
-=================  ======  ======  ====================================
+=================  ======  ======  ============================================
 Budget (ps)        Rev. 1  Rev. 2  Revision 2 from the window
-=================  ======  ======  ====================================
-Input, latest      80      125     69 + 10 + 20 + 25 = 124
-Input, earliest    30      -40     34 - 45 - 25 = -36
-Output, latest     50      120     16 + 34 + 45 + 25 = 120
-Output, earliest   -10     -55     -(8 + 20 + 25) = -53
-=================  ======  ======  ====================================
+=================  ======  ======  ============================================
+Input, latest      80      160     20 + 25 + 69 x 1.05 + 10 + 28 = 155 (SS)
+Input, earliest    30      -60     34 x 0.95 - 45 - 25 - 18 = -56 (FF)
+Output, latest     50      150     16 + 34 + 45 + 25 + 28 = 148 (SS)
+Output, earliest   -10     -75     -(8 + 20 + 25 + 18) = -71 (FF)
+=================  ======  ======  ============================================
 
-The earliest input arrival moves by 70 ps, which covers the worst flat miss
-of 54.6 ps at FF with 15 ps to spare. The latest figures cost nothing in the
-bank, whose port paths had over 450 ps of setup to spare. Shift mode keeps
-half the shift period as its latest figures and takes the functional
-earliest ones, since the same link registers and trees serve both modes.
-The test ports keep their functional latest figure (half the core period)
-and take the same earliest ones.
+The earliest input arrival moves by 90 ps, which covers the worst flat miss
+of 54.6 ps at FF with the derate counted and 15 ps to spare for the rebuilt
+top. The latest figures cost nothing in the bank, whose port paths had over
+450 ps of setup to spare. Shift mode keeps half the shift period as its
+latest figures and takes the functional earliest ones, since the same link
+registers and trees serve both modes. The test ports keep their functional
+latest figure (half the core period) and take the same earliest ones.
+
+A first set (inputs -40 to 125 ps, outputs -55 to 120 ps) left the derate
+out. It was found before the bank's final route, which was stopped after
+its global route and started again from synthesis on the set above.
+
+Cost and skew
+-------------
+
+Two banks at the two ends of the window, with their link registers at the
+same mean, stand 65 ps apart, which leaves 35 ps of the 100 ps core skew for
+the spread inside a bank. The window is a bound for timing, not a target,
+and the trunk aims every row at its middle, so flat timing checks the core
+skew on its own.
 
 What follows
 ------------
 
-The bank's hold repair now works against -40 ps on every input and -55 ps on
+The bank's hold repair now works against -60 ps on every input and -75 ps on
 every output, which covers the shift mode's 0 ps as well, so the flow no
 longer overrides the input minimum for shift. The top's bank trunk
 (``bank_clocks.tcl``) places each row's delay stages toward the window's

@@ -27,41 +27,41 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
 
 # Port budgets, revision 2
-# A top-side link register stands beside every pin. Each input arrives -40 to
-# 125 ps after the mean clock edge, and each output leaves 120 ps for the
-# outside path and holds for 55 ps after the edge, which covers the clock
+# A top-side link register stands beside every pin. Each input arrives -60 to
+# 160 ps after the mean clock edge, and each output leaves 150 ps for the
+# outside path and holds for 75 ps after the edge, which covers the clock
 # window that the top holds each bank to.
 [[timing.port]]
 name = "req*"
 modes = ["func"]
-input_ns = [-0.040, 0.125]
-output_ns = [-0.055, 0.120]
+input_ns = [-0.060, 0.160]
+output_ns = [-0.075, 0.150]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [-0.040, 0.125]
+input_ns = [-0.060, 0.160]
 
 [[timing.port]]
 name = "cfg*"
 modes = ["func"]
-input_ns = [-0.040, 0.125]
+input_ns = [-0.060, 0.160]
 
 [[timing.port]]
 name = "cmd*"
 modes = ["func"]
-input_ns = [-0.040, 0.125]
+input_ns = [-0.060, 0.160]
 
 [[timing.port]]
 name = "sts*"
 modes = ["func"]
-output_ns = [-0.055, 0.120]
+output_ns = [-0.075, 0.150]
 
 [[timing.port]]
 name = "drn*"
 modes = ["func"]
-input_ns = [-0.040, 0.125]
-output_ns = [-0.055, 0.120]
+input_ns = [-0.060, 0.160]
+output_ns = [-0.075, 0.150]
 
 # Scan ports in functional mode, at half the core period
 [[timing.port]]

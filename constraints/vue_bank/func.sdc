@@ -48,38 +48,41 @@ set_load 5 [all_outputs]
 # and inputs missed hold by up to 54.6 ps against revision 1. The top now
 # holds each bank's mean register arrival to between 20 ps before and 45 ps
 # after the mean arrival at its link registers, at SS and at FF, and keeps
-# each link register within 25 ps of that mean. An input then arrives between
-# 34 - 45 - 25 = -36 ps and 69 + 10 + 20 + 25 = 124 ps, and an output must
-# reach the link register's setup (16 ps), the wire and a buffer (34 ps) up to
-# 45 + 25 ps early, and hold its old value until 8 + 20 + 25 ps after the edge.
+# each link register within 25 ps of that mean. The 5% derates on the clock
+# paths that the two sides do not share (about 350 ps at FF, 560 ps at SS)
+# add 18 ps at FF and 28 ps at SS. An input then arrives from
+# 32 - 45 - 25 - 18 = -56 ps on, and by 20 + 25 + 72 + 10 + 28 = 155 ps. An
+# output must reach the link register's setup (16 ps), the wire and a buffer
+# (34 ps) up to 45 + 25 + 28 ps early, and hold its old value until
+# 20 + 25 + 8 + 18 ps after the edge.
 set outside [at_mean_arrival clk]
 
 # Requests and credit
 set request_inputs [get_ports {req_valid req_index[*] req_value[*]}]
-set_input_delay {*}$outside -max 125 $request_inputs
-set_input_delay {*}$outside -min -40 $request_inputs
-set_output_delay {*}$outside -max 120 [get_ports req_credit]
-set_output_delay {*}$outside -min -55 [get_ports req_credit]
+set_input_delay {*}$outside -max 160 $request_inputs
+set_input_delay {*}$outside -min -60 $request_inputs
+set_output_delay {*}$outside -max 150 [get_ports req_credit]
+set_output_delay {*}$outside -min -75 [get_ports req_credit]
 
 # Reset, configuration, commands and status
 set control_inputs [get_ports {rst_n cfg_op cfg_init[*] cmd_init cmd_flush}]
 set status_outputs [get_ports {sts_done sts_merge sts_rmw}]
-set_input_delay {*}$outside -max 125 $control_inputs
-set_input_delay {*}$outside -min -40 $control_inputs
-set_output_delay {*}$outside -max 120 $status_outputs
-set_output_delay {*}$outside -min -55 $status_outputs
+set_input_delay {*}$outside -max 160 $control_inputs
+set_input_delay {*}$outside -min -60 $control_inputs
+set_output_delay {*}$outside -max 150 $status_outputs
+set_output_delay {*}$outside -min -75 $status_outputs
 
 # Drain
 set drain_inputs [get_ports {drn_req drn_addr[*] drn_clear}]
 set drain_outputs [get_ports {drn_valid drn_data[*]}]
-set_input_delay {*}$outside -max 125 $drain_inputs
-set_input_delay {*}$outside -min -40 $drain_inputs
-set_output_delay {*}$outside -max 120 $drain_outputs
-set_output_delay {*}$outside -min -55 $drain_outputs
+set_input_delay {*}$outside -max 160 $drain_inputs
+set_input_delay {*}$outside -min -60 $drain_inputs
+set_output_delay {*}$outside -max 150 $drain_outputs
+set_output_delay {*}$outside -min -75 $drain_outputs
 
 # Test ports, timed in this mode at half the core period
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max 445 $test_inputs
-set_input_delay {*}$outside -min -40 $test_inputs
+set_input_delay {*}$outside -min -60 $test_inputs
 set_output_delay {*}$outside -max 445 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -55 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -75 [get_ports {scan_out[*]}]

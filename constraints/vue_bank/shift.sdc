@@ -30,6 +30,6 @@ set_load 5 [all_outputs]
 # both modes.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 5000 [delete_from_list [all_inputs] [get_ports clk]]
-set_input_delay {*}$outside -min -40 [delete_from_list [all_inputs] [get_ports clk]]
+set_input_delay {*}$outside -min -60 [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay {*}$outside -max 5000 [all_outputs]
-set_output_delay {*}$outside -min -55 [all_outputs]
+set_output_delay {*}$outside -min -75 [all_outputs]

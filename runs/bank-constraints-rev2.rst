@@ -74,8 +74,14 @@ of 54.6 ps at FF with the derate counted and 15 ps to spare for the rebuilt
 top. The latest figures cost nothing in the bank, whose port paths had over
 450 ps of setup to spare. Shift mode keeps half the shift period as its
 latest figures and takes the functional earliest ones, since the same link
-registers and trees serve both modes. The test ports keep their functional
-latest figure (half the core period) and take the same earliest ones.
+registers and trees serve both modes. The scan inputs keep their functional
+latest figure (half the core period) and take the same earliest one.
+``scan_en`` and ``scan_mode`` keep the earliest arrival of revision 1 (0
+ps): they change only between shift and capture, and -60 ps on ``scan_en``
+asked the hold repair for delay in front of the SE pin of every flop, which
+it could not give (-47 ps left at an SE pin, and the port registers' own
+misses of up to -27.5 ps unrepaired). That run was stopped at its global
+route as well.
 
 A first set (inputs -40 to 125 ps, outputs -55 to 120 ps) left the derate
 out. It was found before the bank's final route, which was stopped after

@@ -81,8 +81,12 @@ set_output_delay {*}$outside -max 150 $drain_outputs
 set_output_delay {*}$outside -min -75 $drain_outputs
 
 # Test ports, timed in this mode at half the core period
+# scan_en reaches the SE pin of every flop. It changes only between shift and
+# capture, where the tester allows a whole shift cycle, so it keeps the
+# earliest arrival of revision 1, and no delay goes in front of 3,000 pins.
 set test_inputs [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$outside -max 445 $test_inputs
-set_input_delay {*}$outside -min -60 $test_inputs
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$outside -min -60 [get_ports {scan_in[*]}]
 set_output_delay {*}$outside -max 445 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min -75 [get_ports {scan_out[*]}]

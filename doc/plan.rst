@@ -648,7 +648,9 @@ Output, earliest   -10 ps      -75 ps      8 + 20 + 25 + 18 = 71 ps after the ed
 =================  ==========  ==========  ============================================
 
 The shift mode takes the same earliest arrivals, since the same link
-registers and clock trees serve it. The window is held by the top's bank
+registers and clock trees serve it. ``scan_en`` and ``scan_mode`` keep 0 ps,
+since they change only between shift and capture and ``scan_en`` reaches
+every flop. The window is held by the top's bank
 trunk, which balances each row at both corners, and the flat run on the
 final routed levels confirms it. No further revision is made. The design is
 closed when flat setup and hold slack is non-negative on every bank port path

@@ -20,6 +20,19 @@ estimate_parasitics -placement
 # xp cells) take a third of the buffers that plain buffers would.
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*]
+
+# Hold buffers go behind the input buffers. Placed between a port and its
+# input buffer, one delayed every branch of the port, and an update port's
+# setup path to its port register carried a 145 ps delay cell that only the
+# skid register's short branch needed.
+set port_nets {}
+foreach port [[ord::get_db_block] getBTerms] {
+  if {[$port getIoType] eq "INPUT" && [$port getName] ni {clk pclk}} {
+    lappend port_nets [get_nets [[$port getNet] getName]]
+  }
+}
+set_dont_touch $port_nets
 repair_timing_helper -hold -max_buffer_percent 50
+unset_dont_touch $port_nets
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose

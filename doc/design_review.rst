@@ -206,7 +206,7 @@ current design, or says that it has not been run yet.
        trunk driver would make both sides track; it is kept in reserve if the
        offsets at the tree stage need it.
      - Tree-stage offsets of the rebuilt top, flat timing at SS and FF
-     - open
+     - open: every row inside the window at both corners at the tree stage of the trial (35/11, 40/-1, 17/-11 and 30/8 ps after the links at SS/FF, run record vue-clock-west); flat timing not yet run
    * - C5
      - low
      - Two banks at the two ends of the window stand 65 ps apart, which
@@ -221,4 +221,4 @@ current design, or says that it has not been run yet.
        did not add up between its rows (90 ps against 105 ps).
      - The table gives each segment at the tree stage of the rebuilt top.
      - The top's tree-stage report
-     - open
+     - pass: the plan's table now gives each segment from the first routed top and the trial (vue-clock-west)

@@ -409,27 +409,29 @@ centre or at the ends.
 
 The depth of the tree matters because each port budget counts from the
 registers' mean clock arrival, and the 5% derates then cost about a tenth of
-that depth on every port path, in setup and in hold alike. The arithmetic at
-SS, with the trunk's measured cost of about 45 ps for each 100 um and its
-buffer:
+that depth on every port path, in setup and in hold alike. The table gives
+each segment at SS, from the first routed top (south entry) and from a trial
+of the west entry at the tree stage on the same bank (run record
+``vue-clock-west``).
 
-=============================  ==================  ==================
-Path                           South entry         West entry
-=============================  ==================  ==================
-Port to spine middle           332 um, 150 ps      90 um, 45 ps
-Middle to rows 0 and 3         227 um, 3 stages    227 um, 3 stages
-Bank pin, rows 0 and 3         about 300 ps        about 210 ps
-Bank registers, rows 0 and 3   about 520 ps        about 430 ps
-Register tree, no delay        about 480 ps        about 375 ps
-Delay at the register root     6 stages, 150 ps    about 55 ps
-Register tree as built         about 640 ps        about 430 ps
-Derate cost on a port path     about 65 ps         about 43 ps
-=============================  ==================  ==================
+=================================  ==================  ==================
+Segment (ps at SS)                 South entry         West entry
+=================================  ==================  ==================
+Port to the trunk's start          332 um, about 150   90 um, about 45
+Trunk start to rows 0 and 3        227 um              227 um
+Rows 0 and 3 late, before delay    149                 52 to 57
+Root delay of the register tree    6 stages, 150       2 stages, 66
+Register tree as built             about 640           478 to 530
+Bank pins                          about 430           295 to 321
+Derate cost on a port path         about 65            about 50
+=================================  ==================  ==================
 
 The bank's own 220 ps is now the largest part of the path to the end rows.
 Its gated queue entries reach their registers through three buffers, the
 gate and two more buffers, so a shallower bank tree is the next step if the
-port paths need it. Core skew across both levels must stay within 100 ps.
+port paths need it. Larger sink clusters on the bank's tree (up to 50 sinks
+and 60 um) left its mean arrival at 220 to 221 ps in trials on the placed
+bank. Core skew across both levels must stay within 100 ps.
 The bank constraint set's budgets refer to the registers' mean clock
 arrival, so the same set holds on both sides of the pin.
 

@@ -129,3 +129,23 @@ or DRC figure. Each row names its record in this folder.
      - 2 (router)
      - die 74.736 x 149.04 um, 51.9% at floorplan
      - ``vue_bank-rev2.rst``
+   * - Top, clock on the west edge, first tree (earlier bank's views)
+     - ``vue``
+     - clock tree
+     - -31.4 (update inputs, tree stage)
+     - -472.8
+     - +4.6 (tree stage)
+     - n/a
+     - n/a
+     - 2,445 hold buffers
+     - ``vue-clock-west.rst``
+   * - Top, clock on the west edge, hold repair off the port nets
+     - ``vue``
+     - clock tree
+     - +3.3 (tree stage)
+     - 0
+     - +4.5 (tree stage)
+     - n/a
+     - n/a
+     - 2,469 hold buffers, core skew about 85 ps (SS, estimate)
+     - ``vue-clock-west.rst``

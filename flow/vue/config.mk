@@ -94,6 +94,12 @@ export MAX_PLACE_STEP_COEF = 1.02
 # mode stays off.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Repairs leave a fifth of the slew and capacitance limits in hand. The first
+# routed top met them on placement and global-route estimates and still had
+# 183 pins over the 320 ps limit on its routed data nets, up to 456 ps.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Timing repair drops buffers along the nets' straight runs, some over a bank.
 # Legalizing moves them to the nearest free row, up to half a bank and a link
 # fence away.

@@ -37,13 +37,19 @@ FLAT_CORNER=$(1) FLAT_LIBS="$(FLAT_LIBS_$(1))" \
 endef
 
 # Each corner has a session of its own, since one session with both would
-# mix their clock latencies. FF runs even when SS fails.
+# mix their clock latencies. The two run side by side, and each is judged
+# whatever the other gives.
 .PHONY: flat-timing flat-timing-faults
 flat-timing:
 	@rm -rf $(FLAT_WORK)/SS $(FLAT_WORK)/FF && mkdir -p $(FLAT_WORK)/SS $(FLAT_WORK)/FF
-	@set -o pipefail; status=0; \
-	$(call flat_sta,SS,$(FLAT_SDC),$(FLAT_WORK)/SS) 2>&1 | tee $(FLAT_WORK)/SS/flat_timing.log || status=1; \
-	$(call flat_sta,FF,$(FLAT_SDC),$(FLAT_WORK)/FF) 2>&1 | tee $(FLAT_WORK)/FF/flat_timing.log || status=1; \
+	@status=0; \
+	$(call flat_sta,SS,$(FLAT_SDC),$(FLAT_WORK)/SS) > $(FLAT_WORK)/SS/flat_timing.log 2>&1 & slow=$$!; \
+	$(call flat_sta,FF,$(FLAT_SDC),$(FLAT_WORK)/FF) > $(FLAT_WORK)/FF/flat_timing.log 2>&1 & fast=$$!; \
+	wait $$slow || status=1; \
+	wait $$fast || status=1; \
+	for corner in SS FF; do \
+	  grep -E '^(PASS|FAIL|miss)' $(FLAT_WORK)/$$corner/flat_timing.log | sed "s/^/$$corner: /"; \
+	done; \
 	for corner in SS FF; do \
 	  grep -q '^PASS flat_timing' $(FLAT_WORK)/$$corner/flat_timing.log && \
 	  grep -q '^PASS flat_skew' $(FLAT_WORK)/$$corner/flat_timing.log || status=1; \

@@ -11,7 +11,7 @@ HANDOFF_THREADS ?= 4
 # The hand-off reads what the flow, the sign-off and flat timing have left,
 # and builds none of it. Each folder can be set to another for a trial.
 HANDOFF_BANK_RESULTS ?= $(HANDOFF_ROOT)/build/vue_bank/results/asap7/vue_bank/base
-HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/vue/results/asap7/vue/base
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/vue/results/asap7/vue/eco
 HANDOFF_BANK_VIEWS ?= $(HANDOFF_ROOT)/build/vue_bank/views
 HANDOFF_BANK_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/vue_bank
 HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/vue
@@ -49,7 +49,7 @@ handoff:
 	@status=0; \
 	$(foreach file,6_final.odb 6_final.gds 6_final.v, \
 	  $(call handoff_need,$(HANDOFF_BANK_RESULTS)/$(file),made by make bank-final) \
-	  $(call handoff_need,$(HANDOFF_TOP_RESULTS)/$(file),made by make top-final)) \
+	  $(call handoff_need,$(HANDOFF_TOP_RESULTS)/$(file),made by make top-final top-eco)) \
 	$(foreach file,views.sha256 vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib, \
 	  $(call handoff_need,$(HANDOFF_BANK_VIEWS)/$(file),made by make bank-views)) \
 	$(foreach signoff,$(HANDOFF_BANK_SIGNOFF) $(HANDOFF_TOP_SIGNOFF),$(foreach file,report.json parasitics/SS.spef parasitics/FF.spef, \

@@ -3,10 +3,16 @@ include = ["signoff/vue.limits.toml", "signoff/vue.power.toml"]
 design = "design.json"
 patience = 4
 
+# The final top is the ECO stage's (flow variant eco). CI's early run
+# passes the views of the bank that it has built itself.
+[vars]
+top = "eco"
+bank_views = "build/vue_bank/views"
+
 [files]
 synth = "build/vue/results/asap7/vue/base/1_2_yosys.v"
-odb = "build/vue/results/asap7/vue/base/6_final.odb"
-gds = "build/vue/results/asap7/vue/base/6_final.gds"
+odb = "build/vue/results/asap7/vue/$top/6_final.odb"
+gds = "build/vue/results/asap7/vue/$top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -36,9 +42,9 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # The bank partition, from its own flow's views
 [[macro]]
 name = "vue_bank"
-lef = "build/vue_bank/views/vue_bank.lef"
+lef = "$bank_views/vue_bank.lef"
 gds = "build/vue_bank/results/asap7/vue_bank/base/6_final.gds"
-lib = { slow = "build/vue_bank/views/vue_bank_slow.lib", typical = "build/vue_bank/views/vue_bank_typical.lib", fast = "build/vue_bank/views/vue_bank_fast.lib" }
+lib = { slow = "$bank_views/vue_bank_slow.lib", typical = "$bank_views/vue_bank_typical.lib", fast = "$bank_views/vue_bank_fast.lib" }
 
 # Clock-domain crossings
 # Register bridge, a four-phase request and acknowledge

@@ -1,0 +1,272 @@
+# vue ECO on the routed top: slew, capacitance and hold repair, then an incremental route
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set eco_start [clock seconds]
+
+# Routed top
+set source_dir $::env(TOP_ECO_SOURCE)
+foreach file {6_final.odb 6_final.spef} {
+  if {![file isfile $source_dir/$file]} {
+    utl::error FLW 961 "No routed top $source_dir/$file for the ECO."
+  }
+}
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/6_final.odb
+set block [ord::get_db_block]
+
+# Extracted parasitics
+# The flow's own extraction of this database stands for both corners. The
+# sign-off also times every corner on one extraction, but its files belong to
+# whichever database it judged last, which need not be this one.
+read_spef -corner slow $source_dir/6_final.spef
+read_spef -corner fast $source_dir/6_final.spef
+
+# Constraints on the built tree
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(LAYER_PARASITICS_FILE)
+
+# Violations in a report_check_types file: count, worst slack, its pin and value
+proc eco_violations {file} {
+  set count 0
+  set worst {0 - -}
+  set report [open $file]
+  foreach line [split [read $report] \n] {
+    if {![regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin value slack]} continue
+    incr count
+    if {$slack < [lindex $worst 0]} { set worst [list $slack $pin $value] }
+  }
+  close $report
+  return [list $count {*}$worst]
+}
+
+# Slew and capacitance at SS, hold at FF, setup at SS
+proc eco_figures {stage} {
+  set figures {}
+  foreach {check scene options} {
+    slew slow {-max_slew}
+    capacitance slow {-max_capacitance}
+    hold fast {-min_delay -format end}
+    setup slow {-max_delay -format end}
+  } {
+    set file $::env(REPORTS_DIR)/6_eco_${stage}_$check.rpt
+    report_check_types {*}$options -violators -no_line_splits -scenes $scene > $file
+    dict set figures $check [eco_violations $file]
+  }
+  return $figures
+}
+
+set before [eco_figures before]
+
+# Nothing to repair
+# A routed top that meets slew, capacitance and hold goes through unchanged.
+set misses 0
+foreach check {slew capacitance hold} {
+  incr misses [lindex [dict get $before $check] 0]
+}
+if {$misses == 0} {
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $source_dir/6_final.spef $::env(RESULTS_DIR)/6_1_fill.spef
+  set summary [open $::env(REPORTS_DIR)/6_eco_summary.rpt w]
+  puts $summary "ECO of $source_dir/6_final.odb\n"
+  puts $summary "No slew, capacitance or hold miss: the routed top goes through unchanged."
+  puts $summary "Setup at SS, test inputs free: [dict get $before setup]"
+  close $summary
+  puts [exec cat $::env(REPORTS_DIR)/6_eco_summary.rpt]
+  exit
+}
+
+# Fillers out, cells before the repairs
+remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set net_pins {}
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [lsort [lmap term [$net getITerms] { $term getName }]]
+}
+
+# Repairs
+# The routed nets keep their extracted parasitics, and each net that a repair
+# makes or changes is estimated from its placement. The guides of a routed
+# database form no tree that the resizer can follow (RSZ-0074), so the global
+# route's estimate can't serve here.
+est::set_parasitics_src placement
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*]
+
+# Routed slews ran 30% and more over the placement estimate (417 ps on a net
+# estimated within 320 ps), so a changed net's estimate is held 30% under the
+# limit.
+repair_design -slew_margin 30 -verbose
+set design_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+
+# Hold, with margin for the changed nets' new routes. As in the tree step,
+# no delay goes between an input port and its input buffer.
+set port_nets {}
+foreach port [$block getBTerms] {
+  if {[$port getIoType] eq "INPUT" && [$port getName] ni {clk pclk}} {
+    lappend port_nets [get_nets [[$port getNet] getName]]
+  }
+}
+set_dont_touch $port_nets
+repair_timing -hold -hold_margin 5 -verbose
+unset_dont_touch $port_nets
+set hold_cells [expr {[llength [$block getInsts]] - [dict size $masters] - $design_cells}]
+
+# Placement of new and resized cells
+set locked {}
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    dict set changed $name 1
+  }
+}
+detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set resized [expr {[dict size $changed] - $design_cells - $hold_cells}]
+
+# Wires of changed nets
+set changed_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  set name [$net getName]
+  set pins [lsort [lmap term [$net getITerms] { $term getName }]]
+  set touched [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins}]
+  foreach term [$net getITerms] {
+    if {[dict exists $changed [[$term getInst] getName]]} { set touched 1 }
+  }
+  if {$touched} {
+    odb::dbWire_destroy [$net getWire]
+    incr changed_nets
+  }
+}
+utl::info FLW 962 "ECO: $design_cells cells from the design repair, $hold_cells for hold, $resized resized; wires of $changed_nets nets removed."
+
+# Guides of the changed nets
+# The incremental global route starts from the routed database's guides, which
+# leave it little free capacity, and its maze route of the changed nets ran for
+# over 30 minutes without an end. The global route is run again in whole, with
+# the route stage's settings. With every net's guides left in place, a trial
+# detailed route assigned tracks to all nets and had 23,500 violations at 30%
+# of its first pass, so only the nets without wires keep their guides.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    $net clearGuides
+  }
+}
+
+# Detailed route, with the route stage's settings
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set route_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+lappend route_args -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+set route_start [clock seconds]
+
+# A pin of an unchanged net can lose its access points next to a new cell
+# (DRT-1231). That net's wires are removed and the route is run again.
+set route_log ""
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch { detailed_route {*}$route_args } message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  set blocked [regexp -all -inline {DRT-1231\][^\n]*?(\S+)/(\S+) \(} $route_log]
+  if {$attempt == 3 || ![llength $blocked]} {
+    error $message
+  }
+  foreach {match inst_name term_name} $blocked {
+    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      utl::warn FLW 963 "ECO: [$net getName] routed again for its pin $inst_name/$term_name."
+    }
+  }
+}
+
+# Antennas, as in the route stage
+if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
+    repair_antennas
+    detailed_route {*}$route_args
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
+if {![design_is_routed]} {
+  utl::error FLW 964 "ECO: the design has unrouted nets."
+}
+set route_minutes [expr {([clock seconds] - $route_start) / 60}]
+
+# Fillers and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+
+# Figures on the routed ECO
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_1_fill.spef
+read_spef -corner slow $::env(RESULTS_DIR)/6_1_fill.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_1_fill.spef
+set after [eco_figures after]
+
+# Summary
+if {![file isfile $route_report]} {
+  utl::error FLW 965 "ECO: the detailed route left no report $route_report."
+}
+set markers [open $route_report]
+set route_violations [regexp -all {violation type:} [read $markers]]
+close $markers
+set summary [open $::env(REPORTS_DIR)/6_eco_summary.rpt w]
+puts $summary "ECO of $source_dir/6_final.odb\n"
+puts $summary [format "%-32s %-40s %s" Figure Before After]
+foreach {check label unit} {
+  slew "Max slew at SS, pins" ps
+  capacitance "Max capacitance at SS, pins" fF
+  hold "Hold at FF, endpoints" ps
+  setup "Setup at SS, test inputs free" ps
+} {
+  set row [list $label]
+  foreach figures [list $before $after] {
+    lassign [dict get $figures $check] count slack pin value
+    if {$count == 0} {
+      lappend row "none over"
+    } elseif {$check in {slew capacitance}} {
+      lappend row "$count, worst $value $unit at $pin"
+    } else {
+      lappend row "$count, worst $slack $unit at $pin"
+    }
+  }
+  puts $summary [format "%-32s %-40s %s" {*}$row]
+}
+puts $summary ""
+puts $summary "Cells added: $design_cells by the design repair, $hold_cells for hold; $resized resized"
+puts $summary "Routed nets whose wires were removed: $changed_nets"
+puts $summary "Detailed route: $route_violations violations, $route_minutes min"
+puts $summary "Run time: [expr {([clock seconds] - $eco_start) / 60}] min"
+close $summary
+puts [exec cat $::env(REPORTS_DIR)/6_eco_summary.rpt]

@@ -149,3 +149,13 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - 2,469 hold buffers, core skew about 85 ps (SS, estimate)
      - ``vue-clock-west.rst``
+   * - Bank on its committed flow, revision 2, default rule on gated branches
+     - ``vue_bank``
+     - sign-off, SIGNOFF PASS
+     - +9.0 (sign-off)
+     - 0
+     - +0.5 (sign-off)
+     - 0
+     - 0 (router), DRC pass
+     - die 74.736 x 149.04 um, cell area 3,091 um2, IR 0.40%
+     - ``vue_bank-signoff.rst``

@@ -106,7 +106,7 @@ current design, or says that it has not been run yet.
      - The 3% is split as 2.5% for the top and 0.5% for the bank, with each
        bump given as its pad footprint.
      - Sign-off IR drop at both levels
-     - open: the bank drops 1.85% against its 0.5% in its first sign-off; the top's first sign-off had no activity to measure, since its final netlist failed the workload
+     - open: the bank drops 0.39% (VDD) and 0.40% (VSS) against its 0.5% in its sign-off on the committed flow (vue_bank-signoff), 1.85% before the denser M5 straps; the top's drop is not yet measured
    * - R10
      - medium
      - The SRAM's abstract Liberty already gives 3.16 mW with its clock
@@ -184,7 +184,7 @@ current design, or says that it has not been run yet.
        28 ps at SS: inputs -60 to 160 ps, outputs -75 to 150 ps. The bank's
        final route started again from synthesis on this set.
      - Flat timing at SS and FF on the final routed levels
-     - open: the bank is being rebuilt
+     - open: the bank passes its own sign-off on this set (vue_bank-signoff); flat timing on the rebuilt top not yet run
    * - C3
      - low
      - The latest input figure counted 10 ps of wire where the plan gave

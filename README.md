@@ -18,18 +18,14 @@ protocol models (`doc/models.rst`).
 
 ## Status
 
-This is the first full pass, and nothing is signed off. Both levels are
-routed to GDS by `make` and have had a full sign-off run each, and every
-miss stands in `signoff/pending`. The bank's run ends OPEN on SRAM-abutment
-spacing, IR drop and shift-mode hold. The top's run (routed with 0 router
-violations, LVS clean) found a fault of our own skew trim: 121 registers had
-been put behind the wrong clock gate, so equivalence and the gate-level
-simulation fail and power and IR could not be measured. The trim is fixed in
-commit f2813b8, and the top must now be rebuilt with it on the bank's new
-flow, whose first run moved the bank's pins. The RTL is frozen at commit
-add9b78 (see the plan, section RTL freeze). The bank figures come from its
-flow at commit add9b78, the top figures from its flow at commit a9565e8 on
-that bank, as recorded in `runs/`.
+The bank is signed off: `signoff run signoff/vue_bank.toml` gives SIGNOFF
+PASS on its flow at commit c7863b9, with the bank constraint set at its
+second and last revision (run record `vue_bank-signoff`). The top is not
+signed off. It is being rebuilt on that bank with the clock entering the west
+edge at mid-height (`vue-clock-west`), and the figures of the top below are
+still those of its first routed pass (`vue-final`, flow of commit a9565e8 on
+the bank of commit add9b78) unless a row names a later run. The RTL is
+frozen at commit add9b78 (see the plan, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|

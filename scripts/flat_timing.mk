@@ -4,21 +4,24 @@ FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME ?= /opt/orfs/flow
 FLAT_WORK = $(FLAT_ROOT)/build/flat
 FLAT_THREADS ?= 4
-FLAT_TOP_VARIANT ?= $(or $(TOP_VARIANT),base)
+FLAT_TOP_VARIANT ?= eco
 FLAT_SDC ?= $(FLAT_ROOT)/constraints/vue/func.sdc
 
 # Netlists and parasitics of each level
-# A full sign-off run leaves its own netlist and SPEF under build/signoff,
-# and those are taken when present. Otherwise the flow's final results serve.
-# CORNER in a SPEF path stands for SS or FF.
+# A sign-off run that fails leaves its own netlist and SPEF under
+# build/signoff, and those are taken when present. One that passes keeps no
+# SPEF, and the flow's own netlist and final extraction then serve, which are
+# what the sign-off read. CORNER in a SPEF path stands for SS or FF.
 FLAT_BANK_SIGNOFF = $(FLAT_ROOT)/build/signoff/vue_bank
 FLAT_TOP_SIGNOFF = $(FLAT_ROOT)/build/signoff/vue
 FLAT_BANK_RESULTS = $(FLAT_ROOT)/build/vue_bank/results/asap7/vue_bank/base
 FLAT_TOP_RESULTS = $(FLAT_ROOT)/build/vue/results/asap7/vue/$(FLAT_TOP_VARIANT)
-FLAT_BANK_NETLIST ?= $(if $(wildcard $(FLAT_BANK_SIGNOFF)/layout/final.v),$(FLAT_BANK_SIGNOFF)/layout/final.v,$(FLAT_BANK_RESULTS)/6_final.v)
-FLAT_BANK_SPEF ?= $(if $(wildcard $(FLAT_BANK_SIGNOFF)/layout/final.v),$(FLAT_BANK_SIGNOFF)/parasitics/CORNER.spef,$(FLAT_BANK_RESULTS)/6_final.spef)
-FLAT_TOP_NETLIST ?= $(if $(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.v),$(FLAT_TOP_SIGNOFF)/layout/final.v,$(FLAT_TOP_RESULTS)/6_final.v)
-FLAT_TOP_SPEF ?= $(if $(wildcard $(FLAT_TOP_SIGNOFF)/layout/final.v),$(FLAT_TOP_SIGNOFF)/parasitics/CORNER.spef,$(FLAT_TOP_RESULTS)/6_final.spef)
+FLAT_BANK_FROM_SIGNOFF = $(wildcard $(FLAT_BANK_SIGNOFF)/parasitics/SS.spef)
+FLAT_TOP_FROM_SIGNOFF = $(wildcard $(FLAT_TOP_SIGNOFF)/parasitics/SS.spef)
+FLAT_BANK_NETLIST ?= $(if $(FLAT_BANK_FROM_SIGNOFF),$(FLAT_BANK_SIGNOFF)/layout/final.v,$(FLAT_BANK_RESULTS)/6_final.v)
+FLAT_BANK_SPEF ?= $(if $(FLAT_BANK_FROM_SIGNOFF),$(FLAT_BANK_SIGNOFF)/parasitics/CORNER.spef,$(FLAT_BANK_RESULTS)/6_final.spef)
+FLAT_TOP_NETLIST ?= $(if $(FLAT_TOP_FROM_SIGNOFF),$(FLAT_TOP_SIGNOFF)/layout/final.v,$(FLAT_TOP_RESULTS)/6_final.v)
+FLAT_TOP_SPEF ?= $(if $(FLAT_TOP_FROM_SIGNOFF),$(FLAT_TOP_SIGNOFF)/parasitics/CORNER.spef,$(FLAT_TOP_RESULTS)/6_final.spef)
 
 # Liberty of each corner, as the bank's flow configuration lists it: every
 # cell flavour of the platform and the SRAM

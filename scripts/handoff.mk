@@ -18,6 +18,12 @@ HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/vue
 HANDOFF_FLAT ?= $(HANDOFF_ROOT)/build/flat
 HANDOFF_RECORD = $(HANDOFF_ROOT)/runs/bank-constraints-rev2.rst
 
+# Parasitics of each corner. The kit has one set of RC rules, so the sign-off
+# extracts once for every corner, the same file as the flow's own final
+# extraction. A run that passes leaves no copy in its folder, and then the
+# flow's file serves.
+handoff_spef = $(firstword $(wildcard $(1)/parasitics/$(3).spef) $(2)/6_final.spef)
+
 HANDOFF_COMMIT = $(shell cd $(HANDOFF_ROOT) && git rev-parse HEAD)$(if $(shell cd $(HANDOFF_ROOT) && git status --porcelain),-dirty)
 
 # $(1) file, $(2) where it comes from
@@ -52,8 +58,11 @@ handoff:
 	  $(call handoff_need,$(HANDOFF_TOP_RESULTS)/$(file),made by make top-final top-eco)) \
 	$(foreach file,views.sha256 vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib, \
 	  $(call handoff_need,$(HANDOFF_BANK_VIEWS)/$(file),made by make bank-views)) \
-	$(foreach signoff,$(HANDOFF_BANK_SIGNOFF) $(HANDOFF_TOP_SIGNOFF),$(foreach file,report.json parasitics/SS.spef parasitics/FF.spef, \
-	  $(call handoff_need,$(signoff)/$(file),the sign-off run must come first))) \
+	$(foreach signoff,$(HANDOFF_BANK_SIGNOFF) $(HANDOFF_TOP_SIGNOFF), \
+	  $(call handoff_need,$(signoff)/report.json,the sign-off run must come first)) \
+	$(foreach corner,SS FF, \
+	  $(call handoff_need,$(call handoff_spef,$(HANDOFF_BANK_SIGNOFF),$(HANDOFF_BANK_RESULTS),$(corner)),made by make bank-final) \
+	  $(call handoff_need,$(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RESULTS),$(corner)),made by make top-eco)) \
 	$(foreach corner,SS FF,$(foreach file,flat_timing.rpt port_paths.rpt worst.rpt, \
 	  $(call handoff_need,$(HANDOFF_FLAT)/$(corner)/$(file),made by make flat-timing))) \
 	exit $$status
@@ -87,8 +96,8 @@ handoff:
 	$(call handoff_copy,$(HANDOFF_TOP_RESULTS)/6_final.odb,vue/vue.odb,vue,-) \
 	$(call handoff_copy,$(HANDOFF_TOP_RESULTS)/6_final.v,vue/vue.v,vue,-) \
 	$(foreach corner,SS FF, \
-	  $(call handoff_copy,$(HANDOFF_BANK_SIGNOFF)/parasitics/$(corner).spef,vue_bank/vue_bank_$(corner).spef,vue_bank,$(corner)) \
-	  $(call handoff_copy,$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef,vue/vue_$(corner).spef,vue,$(corner)))
+	  $(call handoff_copy,$(call handoff_spef,$(HANDOFF_BANK_SIGNOFF),$(HANDOFF_BANK_RESULTS),$(corner)),vue_bank/vue_bank_$(corner).spef,vue_bank,$(corner)) \
+	  $(call handoff_copy,$(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RESULTS),$(corner)),vue/vue_$(corner).spef,vue,$(corner)))
 
 # Bank views
 	@$(call handoff_copy,$(HANDOFF_BANK_VIEWS)/vue_bank.lef,vue_bank/vue_bank.lef,vue_bank,-) \

@@ -1,8 +1,8 @@
 Port paths of the top: a drain port gate and a port-register offset
 ===================================================================
 
-After the global route of the rebuilt top (flow of commit 6dc3c49's flow
-files, bank of commit c7863b9), setup missed on two groups of port paths,
+After the global route of the rebuilt top (flow of commit aeddb0c, the
+bank of commit c7863b9), setup missed on two groups of port paths,
 read with the functional constraints on the global route's parasitics:
 
 =====================================  ==========  ==========

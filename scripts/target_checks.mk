@@ -2,6 +2,7 @@
 
 TARGET_BANK = build/vue_bank/results/asap7/vue_bank/$(or $(BANK_VARIANT),base)
 TARGET_TOP = build/vue/results/asap7/vue/$(or $(TOP_VARIANT),base)
+TARGET_TOP_FINAL = build/vue/results/asap7/vue/$(or $(TOP_ECO_VARIANT),eco)
 TARGET_BANK_SIGNOFF = build/signoff/vue_bank
 TARGET_PACKAGE = rtl/vue_pkg.sv
 TARGET_CHECKS = build/checks
@@ -17,11 +18,13 @@ target_run = { $(2) > $(TARGET_CHECKS)/$(1).log 2>&1 || status=1; \
   grep -Eq '^(PASS|FAIL) ' $(TARGET_CHECKS)/$(1).log || { echo "FAIL $(1): no result in $(TARGET_CHECKS)/$(1).log"; status=1; }; }
 
 # $(1) log name, $(2) stage of both levels
+# The routed top is the ECO stage's, the placed one the flow's.
+target_top_db = $(if $(filter 6_final,$(1)),$(TARGET_TOP_FINAL),$(TARGET_TOP))/$(1).odb
 target_scan = $(call target_run,$(1)_bank,SCAN_DB=$(TARGET_BANK)/$(2).odb SCAN_PACKAGE=$(TARGET_PACKAGE) \
     $(TARGET_OPENROAD) scripts/check_scan_chains.tcl); \
-  $(call target_run,$(1)_top,SCAN_DB=$(TARGET_TOP)/$(2).odb SCAN_PACKAGE=$(TARGET_PACKAGE) \
+  $(call target_run,$(1)_top,SCAN_DB=$(call target_top_db,$(2)) SCAN_PACKAGE=$(TARGET_PACKAGE) \
     $(TARGET_OPENROAD) scripts/check_scan_chains.tcl)
-target_slvt = $(call target_run,$(1),TOP_DB=$(TARGET_TOP)/$(2).odb BANK_DB=$(TARGET_BANK)/$(2).odb \
+target_slvt = $(call target_run,$(1),TOP_DB=$(call target_top_db,$(2)) BANK_DB=$(TARGET_BANK)/$(2).odb \
     $(TARGET_OPENROAD) scripts/check_slvt_share.tcl)
 
 .PHONY: check-targets check-targets-placed check-targets-faults
@@ -33,8 +36,8 @@ check-targets:
 	$(call target_run,sram_power,python3 scripts/check_sram_power.py $(TARGET_BANK_SIGNOFF) $(TARGET_BANK)/6_final.v); \
 	$(call target_scan,scan_chains,6_final); \
 	$(call target_run,routing_layers_bank,ROUTED_DB=$(TARGET_BANK)/6_final.odb $(TARGET_OPENROAD) scripts/check_routing_layers.tcl); \
-	$(call target_run,routing_layers_top,ROUTED_DB=$(TARGET_TOP)/6_final.odb $(TARGET_OPENROAD) scripts/check_routing_layers.tcl); \
-	$(call target_run,top_floorplan,TOP_ODB=$(TARGET_TOP)/6_final.odb TOP_MAX_ROUTING_LAYER=$(TARGET_TOP_LAYER) \
+	$(call target_run,routing_layers_top,ROUTED_DB=$(TARGET_TOP_FINAL)/6_final.odb $(TARGET_OPENROAD) scripts/check_routing_layers.tcl); \
+	$(call target_run,top_floorplan,TOP_ODB=$(TARGET_TOP_FINAL)/6_final.odb TOP_MAX_ROUTING_LAYER=$(TARGET_TOP_LAYER) \
 	  $(TARGET_OPENROAD) scripts/check_top_floorplan.tcl); \
 	exit $$status
 

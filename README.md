@@ -87,13 +87,15 @@ is in this repository.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function, coverage and mutants at both levels, bank flow through placement with its checks and early sign-off, top synthesis and its early sign-off, the RTL checks, model self-test |
-| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; not yet run end to end, about 6.5 hours on 15 cores from this pass's stage times) |
+| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; not yet run end to end; from this session's stage times about 5 hours on 15 cores, with the bank's sign-off beside the top's flow) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make rtl-checks` | Four-state simulation, latency and cache decision, each with its fault run |
 | `make check-scan-bank`, `check-scan-top` | Scan shift simulation of the routed netlists |
 | `make check-targets`, `check-targets-placed` | SLVT share, SRAM power, scan chains, routing layers and M6 bands, channels |
 | `make flat-timing` | Flat timing and core skew of both levels in OpenSTA, at SS and FF |
 | `make bank-final`, `make top-final` | The flow of each level to GDS, with every stage's database kept under `build/` |
+| `make top-eco` | The ECO stage on the routed top: slew, capacitance and hold repair, or the routed top unchanged when it has none of these misses |
+| `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing |
 | `make model` | The two Murphi models and their fault runs (outside CI, about 4 minutes) |
 
 `.ci/run` installs the packages it needs and calls `make ci`, which ends with

@@ -507,8 +507,8 @@ the chains. Chains hold at most 500 flops, and we plan 450. No chain crosses a
 clock domain or a level, so no lockup latches are needed, and each bank's
 chains have top-level scan ports of their own. ``BANK_SCAN_CHAINS`` and
 ``TOP_SCAN_CHAINS`` in ``vue_pkg`` follow from the flop counts of the first
-synthesis divided by 450, rounded up, for each clock domain. The top has 5,163
-core flops in twelve chains of about 430 and 84 APB flops in a chain of their
+synthesis divided by 450, rounded up, for each clock domain. The top's core
+flops fill twelve chains of 423 or 424, and its 84 APB flops a chain of their
 own, 13 in all. Eleven chains were first planned from the total, which left
 ten core chains of 507 once the APB domain took its own.
 

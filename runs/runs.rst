@@ -159,3 +159,23 @@ or DRC figure. Each row names its record in this folder.
      - 0 (router), DRC pass
      - die 74.736 x 149.04 um, cell area 3,091 um2, IR 0.40%
      - ``vue_bank-signoff.rst``
+   * - Top rebuilt on the signed-off bank, clock on the west edge
+     - ``vue``
+     - routed, 0 router violations (before ECO)
+     - -89.0 (flat, drn_ready)
+     - n/a
+     - -11.5 (flat, crossbar)
+     - 0
+     - 0 (router)
+     - 27,242 cells, 78.7% of the core with banks, SLVT 11.8%
+     - ``vue-rebuild.rst``
+   * - Flat, signed-off bank and rebuilt top, revision 2
+     - both
+     - flat timing in OpenSTA
+     - +262 on bank ports (SS)
+     - n/a
+     - +6.4 on bank outputs, +29.7 on inputs (FF)
+     - n/a
+     - n/a
+     - core skew 139.3 ps (SS), 100.4 ps (FF)
+     - ``flat-rebuild.rst``

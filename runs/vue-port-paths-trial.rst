@@ -48,3 +48,29 @@ update path 140 ps more wire than the rebuild's, which shows that these
 paths follow the placement of the port logic more than the clock. Neither
 change was kept. The next step is to place the update and drain port logic
 by fences against its pins, so that the paths no longer vary from run to run.
+
+Second trial: fences for the port logic
+---------------------------------------
+
+A second trial in the separate tree left the RTL and the skew trim as they
+are and added fences: each update lane's port register and skid buffer in a
+box of the south strip under the lane's pins (about 20 x 23 um), and the
+drain buffer with its port register in an 80 x 18 um box of the north strip
+under the drain pins. Global placement converged in 4 min 39 s. At the tree
+stage, with placement parasitics:
+
+=====================================  ==========  ==========
+Tree stage, placement parasitics       Rebuilt     Fences
+=====================================  ==========  ==========
+Worst setup                            -50.3 ps    -124.2 ps
+Total setup                            -1,662 ps   -6,954 ps
+Drain port                             -50.3 ps    -20.6 ps
+Update ports                           +9.6 ps     -124.2 ps
+Hold, worst (FF)                       +1.6 ps     +5.1 ps
+=====================================  ==========  ==========
+
+The drain fence helped its path by 30 ps. The lane fences made the update
+paths much worse, and the register tree came out later (474 to 534 ps,
+with no root stage), so neither result can be read on its own yet; the
+update lanes' fences also keep the ports' input buffers outside, since
+buffers join no group. Not kept.

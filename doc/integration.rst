@@ -9,11 +9,10 @@ places it, feeds it from bumps, clocks and resets it, and reaches its scan
 chains. What each port does is specified in "Polypody-VUE interface", and
 why the engine is built this way in "Polypody-VUE design plan".
 
-Nothing is signed off yet. The top is being rebuilt on the revised bank with
-a new clock entry, so every figure of the top's clock below is marked as
-pending that rebuild, and figures of the earlier top name its run
-(``vue-final``, flow of commit a9565e8). Figures named by a run come from the
-record of that name under ``runs/``.
+The bank is signed off (``vue_bank-signoff``). The top is rebuilt with the
+clock on the west edge (``vue-rebuild``) but not signed off, and the items
+still open are listed at the end. Figures named by a run come from the record
+of that name under ``runs/``.
 
 Outline and pins
 ----------------
@@ -108,7 +107,7 @@ Clock
 -----
 
 ``clk`` enters the west edge at mid-height, in the 4.32 um channel between
-bank rows 1 and 2 (y = 334.80 to 339.12 um in ``vue-final``), and runs east
+bank rows 1 and 2 (y = 334.80 to 339.12 um, ``vue-rebuild``), and runs east
 through that channel to the root at the middle of the spine (x = 89.7 um).
 From the root two structures fan out. The register tree, built by the tree
 builder with buffers 150 um apart and then evened out by our clock gate taps
@@ -125,15 +124,12 @@ north to the same root. The new entry shortens that run to about 90 um.
 =============================================  ==============  ==============  ========================
 Figure                                         SS              FF              Source
 =============================================  ==============  ==============  ========================
-``clk`` pin to every register of both levels   pending the     pending the
-                                               rebuild         rebuild
-The same on the earlier top                    603 to 697 ps   408 to 503 ps   ``vue-final``, read in
-                                                                               ``flat-routed``
-Core skew over both levels, earlier top        93.9 ps         94.3 ps         ``flat-routed``
-Register tree depth, new entry                 about 430 ps    not estimated   Plan (estimate)
-Register tree depth, earlier top               about 640 ps    not recorded    ``vue-final``
-Bank pin to bank registers                     206 to 251 ps   126 to 168 ps   ``vue_bank-route``
-Mean of the same                               219 ps          137 ps          ``vue_bank-route``
+``clk`` pin to the top's registers             420 to 494 ps   276 to 360 ps   ``flat-rebuild``
+``clk`` pin to the banks' registers            464 to 560 ps   283 to 376 ps   ``flat-rebuild``
+Core skew over both levels                     139.3 ps        100.4 ps        ``flat-rebuild`` (limit
+                                                                               100 ps, open)
+Bank pin to bank registers, mean               192.8 ps        125.5 ps        ``vue_bank-signoff``
+                                                                               (routed views)
 ``pclk`` pin to the APB registers              not recorded    not recorded
 =============================================  ==============  ==============  ========================
 
@@ -196,12 +192,10 @@ its package and bumps lies outside the engine's 3%.
 ============  ======  ===========================  =====================================
 Level         Share   Path                         Measured
 ============  ======  ===========================  =====================================
-``vue``       2.5%    Bumps to the bank pins and   Not measured, since the workload
-                      the top's cells              failed on the netlist (``vue-final``)
-``vue_bank``  0.5%    Bank pins to the bank's      1.85% on VDD, 1.82% on VSS, open
-                      cells                        (``vue_bank-route``). Denser M5
-                                                   straps since, not yet measured
-                                                   (``vue_bank-rev2``)
+``vue``       2.5%    Bumps to the bank pins and   1.29% on VDD, 1.15% on VSS
+                      the top's cells              (``vue-rebuild``)
+``vue_bank``  0.5%    Bank pins to the bank's      0.39% on VDD, 0.40% on VSS
+                      cells                        (``vue_bank-signoff``)
 Total         3.0%    Bumps to every cell
 ============  ======  ===========================  =====================================
 
@@ -230,11 +224,9 @@ the engine's IR sign-off feeds it at these positions only, so the chip must
 place each engine with its corner on the chip's bump grid (see the example
 below).
 
-The power of the whole engine has not been measured, because the top's
-power run had no activity (``vue-final``). One bank takes 18.0 mW at TT on
-the workload, 14.1 mW of it in its SRAMs (``vue_bank-route``, an estimate,
-see below), so the eight banks take about 144 mW. The plan's power density
-of about 1.5 W/mm2 gives about 180 mW for the 0.119 mm2 engine (estimate).
+One bank takes 17.98 mW at TT on the workload (``vue_bank-signoff``), most of
+it in its SRAMs, and the top's sign-off counts each bank with that figure
+(an estimate, since the SRAM has an abstract model only, see below).
 
 Routing layers and keep-outs
 ----------------------------
@@ -285,8 +277,8 @@ bits are ignored and whose ``scan_out`` bits read 0 while it is low. The scan
 flop has only an inverted output, so a chain of odd length (the bank chains
 and the top's chains of 423 flops) returns its pattern inverted. In functional
 operation both test inputs must be 0. The scan shift simulation passed through
-all 69 chains of the earlier routed netlists (``vue-final``,
-``vue_bank-route``).
+all 69 chains of the routed netlists (``vue-rebuild``,
+``vue_bank-signoff``).
 
 Views
 -----
@@ -296,9 +288,7 @@ with a manifest that gives each file's level, corner or mode, commit and
 hash. It builds no database itself. It stops unless each level's sign-off
 report judged the very database handed over and the bank's views were written
 from it, and it checks that each fast Liberty view is faster than its slow
-one. No hand-off has been built from the rebuilt top yet. The earlier top
-must not be handed over, because its netlist fails equivalence (121
-registers behind the wrong clock gate, ``vue-final``).
+one. No hand-off has been built from the rebuilt top yet.
 
 =====================  =========================  ==================================================
 View                   Corners or modes           Contents
@@ -395,13 +385,11 @@ example at x = 220.504 um).
 Open at hand-off
 ----------------
 
-The earlier top and bank left these misses, which stand in
-``signoff/pending``:
+These misses of the rebuilt top stand in ``signoff/pending``:
 
-* Hold of -41 ps at FF on the link registers into bank inputs, and setup of
-  -55 ps on the crossbar heads (``vue-final``). Both are inside the engine.
-* Removal of -134 ps at SS on ``rst_n`` in shift mode (``vue-final``). The
-  shift constraints now hold both resets high, as the interface asks during
-  shift, which no sign-off has judged yet.
-* The top's IR drop and power, not measured (``vue-final``), and the bank's
-  drop of 1.85% against its 0.5% (``vue_bank-route``).
+* Setup of -40.4 ps at SS on ``drn_ready`` into the drain port register
+  (``vue-rebuild``), inside the engine's share of the drain budget.
+* Hold of -11.5 ps at FF on 12 endpoints in the crossbar, and slew on 6
+  routed pins, which the ECO stage repairs.
+* Core skew of 139.3 ps at SS over both levels, against 100 ps
+  (``flat-rebuild``).

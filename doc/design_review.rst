@@ -106,7 +106,7 @@ current design, or says that it has not been run yet.
      - The 3% is split as 2.5% for the top and 0.5% for the bank, with each
        bump given as its pad footprint.
      - Sign-off IR drop at both levels
-     - open: the bank drops 0.39% (VDD) and 0.40% (VSS) against its 0.5% in its sign-off on the committed flow (vue_bank-signoff), 1.85% before the denser M5 straps; the top's drop is not yet measured
+     - pass: the bank drops 0.39% (VDD) and 0.40% (VSS) against its 0.5% (vue_bank-signoff), the top 1.29% and 1.15% against its 2.5% (sign-off of vue-rebuild), 1.69% in all against 3%
    * - R10
      - medium
      - The SRAM's abstract Liberty already gives 3.16 mW with its clock
@@ -173,7 +173,7 @@ current design, or says that it has not been run yet.
        the latency cancels and only the register's offset from that mean and
        the derates on the clock path remain. The plan now says so.
      - Sign-off port budgets and setup on the rebuilt top
-     - open: the top is being rebuilt
+     - open: the plan now says that budgets count from the mean arrival; the rebuilt top still misses setup on drn_ready into the drain port register by 40.4 ps (vue-rebuild)
    * - C2
      - high
      - The first revision 2 budgets (-40 ps input, -55 ps output earliest)
@@ -184,7 +184,7 @@ current design, or says that it has not been run yet.
        28 ps at SS: inputs -60 to 160 ps, outputs -75 to 150 ps. The bank's
        final route started again from synthesis on this set.
      - Flat timing at SS and FF on the final routed levels
-     - open: the bank passes its own sign-off on this set (vue_bank-signoff); flat timing on the rebuilt top not yet run
+     - pass: flat hold is met on every bank port path at both corners with this set (+29.7 ps on inputs and +6.4 ps on outputs at FF, flat-rebuild)
    * - C3
      - low
      - The latest input figure counted 10 ps of wire where the plan gave
@@ -193,7 +193,7 @@ current design, or says that it has not been run yet.
        outputs over a wire and a buffer (34 ps). The plan now states both, and
        the latest input figure carries the derate too (160 ps).
      - Bank sign-off port budgets, flat timing
-     - open
+     - pass: the bank signs off on this set (vue_bank-signoff), and flat setup on the bank ports keeps at least 262 ps at SS (flat-rebuild)
    * - C4
      - medium
      - The end rows get no delay stages of their own, so only the root delay
@@ -206,7 +206,7 @@ current design, or says that it has not been run yet.
        trunk driver would make both sides track; it is kept in reserve if the
        offsets at the tree stage need it.
      - Tree-stage offsets of the rebuilt top, flat timing at SS and FF
-     - open: every row inside the window at both corners at the tree stage of the trial (35/11, 40/-1, 17/-11 and 30/8 ps after the links at SS/FF, run record vue-clock-west); flat timing not yet run
+     - open: every row was inside the window at both corners at the tree stage, but on the routed trunk row 0 came out about 40 ps later than the other rows at SS (flat-rebuild); bank input hold still holds (+109 ps at SS, +30 ps at FF)
    * - C5
      - low
      - Two banks at the two ends of the window stand 65 ps apart, which
@@ -214,7 +214,7 @@ current design, or says that it has not been run yet.
      - The window bounds timing, and the trunk aims every row at its middle.
        Core skew is checked on its own in flat timing.
      - Flat timing (core skew at SS and FF)
-     - open
+     - open: core skew 139.3 ps at SS and 100.4 ps at FF on the rebuilt levels (flat-rebuild)
    * - C6
      - low
      - The plan's table of clock arrivals for the south and west entries

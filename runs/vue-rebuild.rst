@@ -66,8 +66,37 @@ endpoints, -67.6 ps) and the update port registers (97 endpoints, -17.8 ps)
 on the route's estimate. The trial of ``vue-port-paths-trial`` did not cure
 them, and placing the port logic against its pins is the next step.
 
+Sign-off
+--------
+
+``signoff run signoff/vue.toml -D top=base -j 8 --record`` judged this
+routed top (before its ECO stage) against the pending list of the first
+top:
+
+==========================  ===============================  =========================
+Check                       This run                         ``vue-final``
+==========================  ===============================  =========================
+equiv, gatesim              pass                             fail (skew trim fault)
+power, ir                   pass; IR 1.29% VDD, 1.15% VSS    no activity
+                            against 2.5%
+slack, setup SS             -40.4 ps, ``drn_ready`` into     -55 ps, crossbar heads,
+                            the drain port register, 91      91 endpoints
+                            endpoints, -1.575 ns in all
+slack, hold FF              -11.5 ps, 12 crossbar            -41 ps, 194 link to bank
+                            endpoints (func and shift)       endpoints
+slack, removal in shift     pass                             -134 ps on ``rst_n``
+electrical                  6 pins over the slew limit       183 pins
+clocks                      pass                             161 ps slew on 7 pins
+crossings, lvs, routing,    pass                             pass
+bench, coverage
+==========================  ===============================  =========================
+
+The failing items that the pending list named only as rows to remove
+(equivalence, gate-level simulation, power, IR, shift removal, clock slew)
+have left ``signoff/pending``.
+
 Not yet known from this run
 ---------------------------
 
-The top's sign-off, and with it equivalence, gate-level simulation, power
-and IR drop, follows this record.
+DRC, the RTL check, mutants and the levels check of this sign-off were
+still running when this record was written.

@@ -87,16 +87,18 @@ slack, hold FF              -11.5 ps, 12 crossbar            -41 ps, 194 link to
 slack, removal in shift     pass                             -134 ps on ``rst_n``
 electrical                  6 pins over the slew limit       183 pins
 clocks                      pass                             161 ps slew on 7 pins
+rtl                         pass                             fail (skew trim fault)
 crossings, lvs, routing,    pass                             pass
 bench, coverage
 ==========================  ===============================  =========================
 
 The failing items that the pending list named only as rows to remove
-(equivalence, gate-level simulation, power, IR, shift removal, clock slew)
+(equivalence, RTL, gate-level simulation, power, IR, shift removal, clock
+slew)
 have left ``signoff/pending``.
 
 Not yet known from this run
 ---------------------------
 
-DRC, the RTL check, mutants and the levels check of this sign-off were
-still running when this record was written.
+DRC, mutants and the levels check of this sign-off were still running when
+this record was written.

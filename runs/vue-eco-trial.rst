@@ -38,3 +38,16 @@ nets over new or moved cells as well is the next thing to try.
 
 So the stage's repair and route are not yet proven on a routed top, and the
 rebuilt top is judged first on whether it needs them at all.
+
+On the rebuilt top
+------------------
+
+The rebuilt top (``vue-rebuild``) had 6 pins over the slew limit (up to
+427 ps) and 12 hold endpoints at FF (up to -11.5 ps) in the stage's own
+view. The repairs added 92 cells for slew and 26 for hold and resized one,
+and the wires of 114 nets were removed. Its detailed route on 4 threads
+still climbed to 1,722 violations at 60% of its first pass after about 50
+minutes, so the run was stopped, and the top's sign-off judged the routed
+top without the ECO (``-D top=base``). The route of an ECO on this top
+needs the wires under the new cells cleared as well, and a check of the
+router's violation table after its first pass.

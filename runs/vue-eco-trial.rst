@@ -46,7 +46,7 @@ The rebuilt top (``vue-rebuild``) had 6 pins over the slew limit (up to
 427 ps) and 12 hold endpoints at FF (up to -11.5 ps) in the stage's own
 view. The repairs added 92 cells for slew and 26 for hold and resized one,
 and the wires of 114 nets were removed. Its detailed route on 4 threads
-still climbed to 1,722 violations at 60% of its first pass after about 50
+still climbed to 2,610 violations at 80% of its first pass after about 55
 minutes, so the run was stopped, and the top's sign-off judged the routed
 top without the ECO (``-D top=base``). The route of an ECO on this top
 needs the wires under the new cells cleared as well, and a check of the

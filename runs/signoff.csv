@@ -3,18 +3,19 @@ vue,bench_cycles,14411
 vue,bench_saturated_end_ns,4315.2
 vue,bench_saturated_start_ns,1113
 vue,bench_updates_per_cycle,3.254
-vue,cell_area_um2,4346.24
+vue,cell_area_um2,4185.5
 vue,core_area_um2,118834
 vue,die_area_um2,119221
 vue,excepted_endpoints,520
-vue,exceptions,26
-vue,hold_slack_ns,-0.13359
+vue,exceptions,27
+vue,hold_slack_ns,-0.01145
 vue,max_delays_ns,10.889
 vue,period_ns,0.889
-vue,setup_slack_ns,-0.055235
+vue,power_mw,158.03
+vue,setup_slack_ns,-0.040392
 vue,synth_cells,21131
-vue,timed_endpoints,22558
-vue,wire_length_um,488192
+vue,timed_endpoints,22552
+vue,wire_length_um,445233
 vue_bank,bench_cycles,14411
 vue_bank,bench_saturated_end_ns,4315.2
 vue_bank,bench_saturated_start_ns,1113

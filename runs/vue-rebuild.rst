@@ -88,6 +88,8 @@ slack, removal in shift     pass                             -134 ps on ``rst_n`
 electrical                  6 pins over the slew limit       183 pins
 clocks                      pass                             161 ps slew on 7 pins
 rtl                         pass                             fail (skew trim fault)
+drc                         pass (3,584 s)                   pass
+mutants, levels             pass                             levels open (bank open)
 crossings, lvs, routing,    pass                             pass
 bench, coverage
 ==========================  ===============================  =========================
@@ -97,8 +99,11 @@ The failing items that the pending list named only as rows to remove
 slew)
 have left ``signoff/pending``.
 
-Not yet known from this run
----------------------------
+The run took about 60 minutes on 8 threads, DRC the longest part, and ended::
 
-DRC, mutants and the levels check of this sign-off were still running when
-this record was written.
+   SIGNOFF FAIL vue (not signed off): 20 passed; failed: gatesim, equiv, rtl, power, ir, slack, clocks, levels; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every failed group but slack failed only on its pending row, which is now
+removed. The recorded figures (``runs/signoff.csv``) include 158.03 mW of
+power for the engine with its eight banks, 21,131 synthesized cells and a
+cell area of 4,185.5 um2 for the top itself.

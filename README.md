@@ -23,10 +23,12 @@ PASS on its flow at commit c7863b9, with the bank constraint set at its
 second and last revision (`vue_bank-signoff`). The top is not signed off. It
 was rebuilt on that bank with the clock entering the west edge at mid-height
 (flow of commit aeddb0c, `vue-rebuild`) and routed with no router violation.
-Its sign-off (`-D top=base`, the routed top before the ECO stage) fails on
-setup at SS (-40.4 ps on `drn_ready` into the drain port register) and hold
-at FF (-11.5 ps, 12 endpoints in the crossbar), and flat timing fails core
-skew (139.3 ps at SS). Flat setup and hold are met on every bank port path
+Its sign-off (`-D top=base`, the routed top before the ECO stage) ended
+SIGNOFF FAIL with 20 checks passed: setup misses at SS (-40.4 ps on
+`drn_ready` into the drain port register), hold at FF (-11.5 ps, 12
+endpoints in the crossbar) and slew on 6 pins, and every other failure was a
+pending row that the run showed to pass, since removed. Flat timing fails
+core skew (139.3 ps at SS). Flat setup and hold are met on every bank port path
 of every instance at both corners. The RTL is frozen at commit add9b78 (see
 the plan, section RTL freeze). Each figure below names its run record in
 `runs/`.

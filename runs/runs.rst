@@ -161,12 +161,12 @@ or DRC figure. Each row names its record in this folder.
      - ``vue_bank-signoff.rst``
    * - Top rebuilt on the signed-off bank, clock on the west edge
      - ``vue``
-     - routed, 0 router violations (before ECO)
-     - -89.0 (flat, drn_ready)
-     - n/a
-     - -11.5 (flat, crossbar)
+     - sign-off (before ECO), SIGNOFF FAIL
+     - -40.4 (sign-off, drn_ready)
+     - -1,575
+     - -11.5 (sign-off, crossbar)
      - 0
-     - 0 (router)
+     - 0 (router), DRC pass
      - 27,242 cells, 78.7% of the core with banks, SLVT 11.8%
      - ``vue-rebuild.rst``
    * - Flat, signed-off bank and rebuilt top, revision 2

@@ -315,7 +315,7 @@ Flat timing            SS, FF                     Reports of the flat run on the
 =====================  =========================  ==================================================
 
 The SDC files source the sign-off command's SDC procedures for the mean clock
-arrival, so a chip session that reads them needs it too. Flat timing across
+arrival, so a chip session that reads them needs those too. Flat timing across
 both levels reads the bank's netlist and SPEF once for each of the eight
 instances (``read_spef -path``), as ``flat-routed`` did.
 

@@ -11,6 +11,7 @@ source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] skew_trim.tcl]
 source [file join [file dirname [info script]] bank_clocks.tcl]
 read_sdc $::env(TOP_SDC_FILE)
+source [file join [file dirname [info script]] shift_paths.tcl]
 estimate_parasitics -placement
 
 # Hold repair
@@ -18,21 +19,22 @@ estimate_parasitics -placement
 # and with the register tree's long latency their hold misses run to about
 # 100 ps at 3,000 endpoints. Delay cells (HB*, among the platform's barred
 # xp cells) take a third of the buffers that plain buffers would.
+source [file join [file dirname [info script]] port_nets.tcl]
+utl::info FLW 977 "[vue_split_port_loads] register loads of input buffers given a branch of their own."
+estimate_parasitics -placement
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*]
 
-# Hold buffers go behind the input buffers. Placed between a port and its
-# input buffer, one delayed every branch of the port, and an update port's
-# setup path to its port register carried a 145 ps delay cell that only the
-# skid register's short branch needed.
-set port_nets {}
-foreach port [[ord::get_db_block] getBTerms] {
-  if {[$port getIoType] eq "INPUT" && [$port getName] ni {clk pclk}} {
-    lappend port_nets [get_nets [[$port getNet] getName]]
-  }
+# Hold buffers go behind the input buffers, on the branches that need them.
+# Placed between a port and its input buffer, one delayed every branch of the
+# port, and an update port's setup path to its port register carried a
+# 145 ps delay cell that only the skid register's short branch needed.
+foreach net [vue_port_nets] {
+  $net setDoNotTouch 1
 }
-set_dont_touch $port_nets
 repair_timing_helper -hold -max_buffer_percent 50
-unset_dont_touch $port_nets
+foreach net [vue_port_nets] {
+  $net setDoNotTouch 0
+}
 detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
 check_placement -verbose

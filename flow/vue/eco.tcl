@@ -25,6 +25,7 @@ read_spef -corner fast $source_dir/6_final.spef
 # Constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC_FILE)
+source [file join [file dirname [info script]] shift_paths.tcl]
 set_propagated_clock [all_clocks]
 source $::env(LAYER_PARASITICS_FILE)
 
@@ -60,6 +61,89 @@ proc eco_figures {stage} {
 
 set before [eco_figures before]
 
+# Hold by threshold-voltage swaps
+# A cell swapped for its twin of another threshold voltage keeps its outline
+# and pins, so the routed wires stand as they are. Hold misses at FF are
+# first mended this way alone: on each missing endpoint's worst path, from
+# the endpoint back to the launching register and that register itself, a
+# cell goes one step slower (SLVT to LVT to RVT) where the worst setup slack
+# through it leaves at least 40 ps. A swap that leaves less than 10 ps of setup through
+# the cell, or no better hold at the endpoint, is undone.
+proc vt_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} $master -> base vt]} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_[dict get {SL L L R} $vt]
+  if {![llength [get_lib_cells -quiet */$name]]} {
+    return ""
+  }
+  return $name
+}
+
+# Registers, clock gates, latches and the banks end the walk back. A swap
+# retimes the design and ends every path object, so each endpoint's worst
+# path is found again and read into names before any swap on it.
+proc vt_path_pins {endpoint} {
+  set ends [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 1]
+  if {![llength $ends]} {
+    return {}
+  }
+  return [lmap pin [[[lindex $ends 0] path] pins] {get_full_name $pin}]
+}
+
+proc vt_hold_swaps {} {
+  set swaps {}
+  for {set round 1} {$round <= 8} {incr round} {
+    set endpoints [lmap end [find_timing_paths -path_delay min -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max 0] {get_full_name [[$end path] pin]}]
+    if {![llength $endpoints]} break
+    set before [llength $swaps]
+    foreach endpoint $endpoints {
+      set tried {}
+      foreach name [vt_path_pins $endpoint] {
+        if {[get_property [get_pins $endpoint] slack_min] >= 0} break
+        set pin [get_pins $name]
+        set inst [$pin instance]
+        if {$inst eq "NULL"} break
+        set cell [get_property $inst ref_name]
+        set launch 0
+        if {![string match *_ASAP7_75t_* $cell] || [regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $cell]} {
+          if {$name eq $endpoint} continue
+          # The launching flop itself may go slower; the walk ends with it.
+          if {![regexp {^(DFF|SDF)} $cell] || [get_property $pin direction] ne "output"} break
+          set launch 1
+        }
+        if {[get_property $pin direction] ne "output"} continue
+        set inst_name [get_full_name $inst]
+        if {[dict exists $tried $inst_name]} continue
+        dict set tried $inst_name 1
+        set twin [vt_twin $cell]
+        if {$twin eq "" || [get_property $pin slack_max] < 40} continue
+        set hold [get_property [get_pins $endpoint] slack_min]
+        replace_cell $inst_name $twin
+        if {[get_property [get_pins $name] slack_max] < 10 || [get_property [get_pins $endpoint] slack_min] <= $hold} {
+          replace_cell $inst_name $cell
+        } else {
+          lappend swaps [list $inst_name $cell $twin]
+        }
+        if {$launch} break
+      }
+    }
+    if {[llength $swaps] == $before} break
+  }
+  return $swaps
+}
+
+# Bank rows on the extracted layout, by threshold-voltage swaps of their own
+# trunk cells (row_balance.tcl), before hold, which the rows' clocks move.
+source [file join [file dirname [info script]] row_balance.tcl]
+set row_swaps [vue_row_balance 0]
+
+set vt_swaps [vt_hold_swaps]
+utl::info FLW 966 "ECO: [llength $vt_swaps] cells swapped to a slower threshold voltage for hold."
+set before_swaps $before
+set before [eco_figures swapped]
+
 # Nothing to repair
 # A routed top that meets slew, capacitance and hold goes through unchanged.
 set misses 0
@@ -72,7 +156,17 @@ if {$misses == 0} {
   file copy -force $source_dir/6_final.spef $::env(RESULTS_DIR)/6_1_fill.spef
   set summary [open $::env(REPORTS_DIR)/6_eco_summary.rpt w]
   puts $summary "ECO of $source_dir/6_final.odb\n"
-  puts $summary "No slew, capacitance or hold miss: the routed top goes through unchanged."
+  puts $summary "Bank row trunk cells swapped: $row_swaps"
+  if {[llength $vt_swaps]} {
+    puts $summary "Before the swaps: [dict get $before_swaps hold] (hold at FF)"
+    puts $summary "[llength $vt_swaps] cells swapped to a slower threshold voltage for hold:"
+    foreach swap $vt_swaps {
+      puts $summary "  $swap"
+    }
+    puts $summary "No slew, capacitance or hold miss after the swaps: the routed wires stand unchanged."
+  } else {
+    puts $summary "No slew, capacitance or hold miss: the routed top goes through unchanged."
+  }
   puts $summary "Setup at SS, test inputs free: [dict get $before setup]"
   close $summary
   puts [exec cat $::env(REPORTS_DIR)/6_eco_summary.rpt]
@@ -165,6 +259,9 @@ utl::info FLW 962 "ECO: $design_cells cells from the design repair, $hold_cells 
 # of its first pass, so only the nets without wires keep their guides.
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+foreach net [vue_port_nets] {
+  $net setDoNotTouch 0
+}
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     $net clearGuides
@@ -264,6 +361,8 @@ foreach {check label unit} {
   puts $summary [format "%-32s %-40s %s" {*}$row]
 }
 puts $summary ""
+puts $summary "Bank row trunk cells swapped: $row_swaps"
+puts $summary "Hold at FF before the threshold-voltage swaps: [dict get $before_swaps hold]; [llength $vt_swaps] cells swapped"
 puts $summary "Cells added: $design_cells by the design repair, $hold_cells for hold; $resized resized"
 puts $summary "Routed nets whose wires were removed: $changed_nets"
 puts $summary "Detailed route: $route_violations violations, $route_minutes min"

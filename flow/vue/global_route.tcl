@@ -1,4 +1,10 @@
-# vue global route reserves
+# vue global route: reserves and repair margins before it, bank row balance after it
+#
+# ORFS sources this file twice: as PRE_GLOBAL_ROUTE_TCL ahead of the global
+# route, and as POST_GLOBAL_ROUTE_TCL once the route and its repairs are done.
+
+if {![info exists ::vue_global_route_pre]} {
+set ::vue_global_route_pre 1
 
 # With 10% on M5 and M7 the global route had no overflow, but it put 60 to
 # 75% of the M3 and M5 tracks in the spine's middle to use and left M7 at 4%,
@@ -13,3 +19,32 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M7 0.05
+
+# Margins of the repairs after the global route
+# On the rebuilt top, long two-pin runs on M3 in the spine reached 340 to
+# 427 ps of slew once extracted, against 256 ps (the 20% margin) by the global
+# route's estimate, and 12 crossbar endpoints lost up to 21 ps of hold between
+# the global route and sign-off. The repairs after the global route keep 40%
+# of the slew limit and 15 ps of hold in hand; the earlier stages keep theirs.
+# What hold the route still takes, the ECO stage mends by threshold-voltage
+# swaps, which keep the routes (eco.tcl).
+set ::env(SLEW_MARGIN) 40
+set ::env(HOLD_SLACK_MARGIN) 15
+
+# The input ports' nets stay out of the hold repair after the global route
+# too, as in the tree step (port_nets.tcl). The row balance below frees them.
+source [file join [file dirname [info script]] port_nets.tcl]
+foreach net [vue_port_nets] {
+  $net setDoNotTouch 1
+}
+return
+}
+
+foreach net [vue_port_nets] {
+  $net setDoNotTouch 0
+}
+
+# Bank rows on the global route's parasitics (row_balance.tcl)
+source [file join [file dirname [info script]] row_balance.tcl]
+vue_row_balance 1
+write_guides $::env(RESULTS_DIR)/route.guide

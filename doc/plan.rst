@@ -388,8 +388,11 @@ builder's view and each is then joined to the leaf net of the nearest ungated
 register, so that the SRAMs see the registers' clock. Left to itself, the tree
 builder gave the SRAMs a macro tree of their own.
 
-The top's register tree is built by the tree builder with buffers 150 um
-apart. Two steps of our own then even it out. Each clock gate's pin moves up
+The top's register tree is built by the tree builder with buffers 60 um
+apart. At 150 um the branches up the spine ran up to 170 um unbuffered, and
+a leaf at their end took its delay from the wire more than from its cells, so
+that it came early at SS and late at FF (run record ``vue-cts-ports``). Two
+steps of our own then even it out. Each clock gate's pin moves up
 its branch by the delay of the gate and the buffers behind it, which the tree
 builder does not count. Each leaf buffer whose registers are early gets
 buffers in front of it until they reach the tree's 90th percentile, and a
@@ -403,7 +406,13 @@ row then gets delay stages until its banks' mean register arrival lies in the
 middle of the window that the bank constraint set allows, 20 ps before to
 45 ps after the mean arrival at the row's link registers, judged at SS and FF
 together. A row that is late even without stages delays the register tree at
-its root instead. This is how the registers on both sides of every bank port
+its root instead. The rows are set again twice on real wires: after the
+global route, on its parasitics, by moving a delay stage or by swapping one
+of the row's own trunk cells to the threshold voltage a step faster or
+slower; and in the ECO stage, on the extracted layout, by such swaps alone,
+which keep every route. On the first rebuilt top the routed trunk had put
+row 0 40 to 52 ps after the other rows, against under 20 ps at the tree
+stage. This is how the registers on both sides of every bank port
 see nearly the same clock, whether the bank is mirrored or not, near the
 centre or at the ends.
 

@@ -4,6 +4,10 @@
 # GDS in the flow variant TOP_ECO_VARIANT, as the stage after top-final.
 
 TOP_ECO_VARIANT ?= eco
+# TOP_ECO_SWAPS_ONLY=1 stops after the threshold-voltage swaps, so that no
+# wire moves, whatever misses remain.
+TOP_ECO_SWAPS_ONLY ?= 0
+export TOP_ECO_SWAPS_ONLY
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_BANK_GDS ?= $(TOP_ROOT)/build/vue_bank/results/asap7/vue_bank/base/6_final.gds
@@ -21,7 +25,7 @@ top-eco: top-final
 	  [ -s $$$$file ] || { echo "top-eco: no $$$$file"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_ECO_RESULTS)
-	@{ echo "tools: $(TOP_TOOLS)"; \
+	@{ echo "tools: $(TOP_TOOLS)"; echo "swaps only: $(TOP_ECO_SWAPS_ONLY)"; \
 	   cat $(TOP_RESULTS)/top-final.sha256; \
 	   cd $(TOP_ROOT) && sha256sum $(patsubst $(TOP_ROOT)/%,%,$(TOP_ECO_INPUTS)); \
 	 } > $(TOP_ECO_RESULTS)/top-eco.sha256.new

@@ -179,3 +179,43 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - core skew 139.3 ps (SS), 100.4 ps (FF)
      - ``flat-rebuild.rst``
+   * - Top tree stage, drain port fence (trial A)
+     - ``vue``
+     - clock tree
+     - -116.0 (update lane 2)
+     - -7,107
+     - +6.9 (estimate)
+     - n/a
+     - n/a
+     - 2,438 hold buffers
+     - ``vue-cts-ports.rst``
+   * - Top tree stage, port hold branches, 60 um tree buffers, shift paths at the shift period (trial D)
+     - ``vue``
+     - clock tree
+     - -11.2 (drn_ready)
+     - -38.6
+     - -14.1 (estimate, update lane 0)
+     - n/a
+     - n/a
+     - 25 setup endpoints repaired (119 before)
+     - ``vue-cts-ports.rst``
+   * - Top route on trial D, three global route attempts
+     - ``vue``
+     - global route (stopped or failed)
+     - n/a
+     - n/a
+     - n/a
+     - 59, 48, 48 overflows (bank 0 and 1 spine edges)
+     - n/a
+     - 928 clock nets, 256 branch buffers
+     - ``vue-route-s5.rst``
+   * - Flat, signed-off bank and the rebuilt top with the ECO stage's swaps
+     - both
+     - flat timing in OpenSTA
+     - +273.1 on bank ports (SS); design -90.2 (drn_ready)
+     - n/a
+     - +10.7 on bank outputs, +39.3 on inputs (FF); design +0.07
+     - n/a
+     - n/a
+     - core skew 116.6 ps (SS), 91.5 ps (FF)
+     - ``flat-eco.rst``

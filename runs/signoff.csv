@@ -8,10 +8,10 @@ vue,core_area_um2,118834
 vue,die_area_um2,119221
 vue,excepted_endpoints,520
 vue,exceptions,27
-vue,hold_slack_ns,-0.01145
+vue,hold_slack_ns,6.5e-05
 vue,max_delays_ns,10.889
 vue,period_ns,0.889
-vue,power_mw,158.03
+vue,power_mw,158.046
 vue,setup_slack_ns,-0.040392
 vue,synth_cells,21131
 vue,timed_endpoints,22552

@@ -145,12 +145,15 @@ set before_swaps $before
 set before [eco_figures swapped]
 
 # Nothing to repair
-# A routed top that meets slew, capacitance and hold goes through unchanged.
+# A routed top that meets slew, capacitance and hold goes through with its
+# swaps alone. With TOP_ECO_SWAPS_ONLY=1 it does so whatever is left, so that
+# no wire moves; the summary then lists what the swaps left.
 set misses 0
 foreach check {slew capacitance hold} {
   incr misses [lindex [dict get $before $check] 0]
 }
-if {$misses == 0} {
+set swaps_only [expr {[info exists ::env(TOP_ECO_SWAPS_ONLY)] && $::env(TOP_ECO_SWAPS_ONLY) eq "1"}]
+if {$misses == 0 || $swaps_only} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   file copy -force $source_dir/6_final.spef $::env(RESULTS_DIR)/6_1_fill.spef
@@ -163,6 +166,13 @@ if {$misses == 0} {
     foreach swap $vt_swaps {
       puts $summary "  $swap"
     }
+  }
+  if {$misses} {
+    puts $summary "Swaps only (TOP_ECO_SWAPS_ONLY=1): the routed wires stand unchanged, and these misses remain:"
+    foreach check {slew capacitance hold} {
+      puts $summary "  $check: [dict get $before $check]"
+    }
+  } elseif {[llength $vt_swaps] || $row_swaps} {
     puts $summary "No slew, capacitance or hold miss after the swaps: the routed wires stand unchanged."
   } else {
     puts $summary "No slew, capacitance or hold miss: the routed top goes through unchanged."

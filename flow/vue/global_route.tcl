@@ -12,12 +12,16 @@ set ::vue_global_route_pre 1
 # reserve on M2 and M3 is raised for the route alone, so that the long runs
 # climb to M5 and M7 and the lower layers stay free for pin access in the
 # link strips. The placer keeps the floorplan's reserves, since with these it
-# inflated the cells by half and diverged (GPL-0307).
+# inflated the cells by half and diverged (GPL-0307). M6 keeps 10%: the banks
+# leave the top a third of its tracks, and with 25% held back the global route
+# overflowed on M6 at the banks' spine edges (42 of 59 overflows), after
+# which its incremental route of the post-route repairs ran for over 35
+# minutes on one thread without an end.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.15
-set_global_routing_layer_adjustment M6 0.25
+set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.05
 
 # Margins of the repairs after the global route

@@ -20,23 +20,32 @@ protocol models (`doc/models.rst`).
 
 The bank is signed off: `signoff run signoff/vue_bank.toml` gives SIGNOFF
 PASS on its flow at commit c7863b9, with the bank constraint set at its
-second and last revision (`vue_bank-signoff`). The top is not signed off. It
-was rebuilt on that bank with the clock entering the west edge at mid-height
-(flow of commit aeddb0c, `vue-rebuild`) and routed with no router violation.
-Its sign-off (`-D top=base`, the routed top before the ECO stage) ended
-SIGNOFF FAIL with 20 checks passed: setup misses at SS (-40.4 ps on
-`drn_ready` into the drain port register), hold at FF (-11.5 ps, 12
-endpoints in the crossbar) and slew on 6 pins, and every other failure was a
-pending row that the run showed to pass, since removed. Flat timing fails
-core skew (139.3 ps at SS). Flat setup and hold are met on every bank port path
-of every instance at both corners. The RTL is frozen at commit add9b78 (see
-the plan, section RTL freeze). Each figure below names its run record in
-`runs/`.
+second and last revision (`vue_bank-signoff`). The top is not signed off. Its
+routed database is the rebuild of flow commit aeddb0c (`vue-rebuild`, routed
+with no router violation), taken through the ECO stage of commit 0fc25c5 in
+swaps-only mode: 10 bank trunk cells and 15 cells on hold paths moved to
+another threshold voltage and no wire moved (`vue-eco-swaps`). Its sign-off
+(`-D top=eco`) ends SIGNOFF FAIL on two items: setup at SS (-40.4 ps on
+`drn_ready` into the drain port register) and slew on 3 to 6 pins (up to
+426 ps). Hold now passes in every mode and corner, and so do equivalence,
+gate-level simulation, IR drop, LVS, mutants and the rest (figures below).
+Flat timing on it meets setup and hold on every bank port path of every
+instance at both corners and misses core skew at SS (116.6 ps, 91.5 ps at
+FF; `flat-eco`).
+
+The flow has since changed at the tree stage and after the global route
+(commit 0fc25c5, `vue-cts-ports`): on this pass's placement the tree stage
+went from -116 to -11 ps of worst setup and from -7,107 to -39 ps in all, in
+the flow's own view. That top has not been routed: its global route leaves
+48 to 59 overflows at the spine edges of banks 0 and 1, and the flow's
+incremental routes after the repairs then do not end or fail
+(`vue-route-s5`). The RTL is frozen at commit add9b78 (see the plan, section
+RTL freeze). Each figure below names its run record in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +9.0 ps; top -40.4 ps (`drn_ready` to the drain port register, 91 endpoints) | `vue_bank-signoff`, top sign-off of `vue-rebuild` |
-| Hold | met at FF | bank +0.5 ps in both modes; top -11.5 ps at FF (12 crossbar endpoints) in both modes | `vue_bank-signoff`, `vue-rebuild` |
+| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +9.0 ps; top -40.4 ps (`drn_ready` to the drain port register, 91 endpoints) | `vue_bank-signoff`, `vue-eco-swaps` |
+| Hold | met at FF | bank +0.5 ps in both modes; top +0.065 ps at FF in both modes (-11.5 ps on 12 endpoints before the ECO stage's swaps) | `vue_bank-signoff`, `vue-eco-swaps` |
 | Sustained throughput | at least 3.0 updates per cycle | 3.254 (`FIGURE updates_per_cycle`, workload run) | sign-off bench |
 | Peak throughput | 4 updates per cycle | 4 per cycle for 500 cycles (peak run) | `make bench` |
 | Latency, port register to queue write | at most 7 cycles | 6 cycles on every port and bank | `make check-latency` |
@@ -46,33 +55,42 @@ the plan, section RTL freeze). Each figure below names its run record in
 | Channels between partitions | at most 12 um | 4.32 to 6.48 um | `make check-targets` on `vue-rebuild` |
 | SLVT share | at most 32% | 10.6% over both levels, routed (22,149 of 208,354 cells) | `make check-targets` on `vue-rebuild` |
 | Scan chains | at most 500 flops | bank 7 x 449, top 12 x 423 or 424 and 1 x 84; shift simulation passes on both routed netlists | `vue_bank-signoff`, `vue-rebuild` |
-| Core skew | at most 100 ps | 139.3 ps at SS, 100.4 ps at FF over 30,225 registers of both levels | `flat-rebuild` |
-| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.39% VDD, 0.40% VSS; top 1.29% VDD, 1.15% VSS; sum 1.69% | `vue_bank-signoff`, `vue-rebuild` |
+| Core skew | at most 100 ps | 116.6 ps at SS, 91.5 ps at FF over 30,225 registers of both levels (139.3 and 100.4 ps before the ECO stage's swaps) | `flat-eco` |
+| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.39% VDD, 0.40% VSS; top 1.29% VDD, 1.15% VSS; sum 1.69% | `vue_bank-signoff`, `vue-rebuild`, `vue-eco-swaps` |
 | SRAM power | at least 3.5 mW each | 3.509 mW (estimate on the abstract model) | `make check-targets` on `vue_bank-signoff` |
-| Flat setup and hold on partition ports | non-negative | met on every bank port path at SS and FF (hold +29.7 ps on inputs, +6.4 ps on outputs at FF) | `flat-rebuild` |
+| Flat setup and hold on partition ports | non-negative | met on every bank port path at SS and FF (hold +39.3 ps on inputs, +10.7 ps on outputs at FF) | `flat-eco` |
 | Four-state outputs after reset | none unknown | 479 signals known from 48 cycles after reset | `make check-four-state` |
 | Coverage | 90% lines and branches | bank 100%; top passes | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | bank 90% and 80%; top passes | sign-off `mutants` |
+| Mutants | 85% of 30, 70% of 20 | bank 90% and 80%; top 93.3% and 95.0% | sign-off `mutants`, `vue-eco-swaps` |
 
 ## Open
 
-- Setup on the port paths of the top: `drn_ready` into the 64-bit drain port
-  register (-40.4 ps at sign-off, -89.0 ps in flat timing) and, on the global
-  route's estimate, the update port registers (-17.8 ps). Each budget counts
+- Setup on `drn_ready` into the 64-bit drain port register: -40.4 ps at
+  sign-off on the routed top (-90.2 ps in flat timing). Each budget counts
   from the registers' mean clock arrival, and the 5% derates on a register
-  tree of about 500 ps take about 50 ps of it. A clock gate on the drain port
-  register and a later clock on the port registers were tried and not kept;
-  fences for the port logic helped the drain path by 30 ps at the tree stage
-  (`vue-port-paths-trial`).
-- Core skew across both levels, 139.3 ps at SS against 100 ps: row 0's banks
-  came out about 40 ps later than the other rows on the routed trunk, and
-  the top's registers spread over 73 ps after routing (`flat-rebuild`).
-- Hold at FF on 12 crossbar endpoints (-11.5 ps) and slew on 6 routed pins
-  (up to 427 ps): the ECO stage (`make top-eco`) repairs them, but its route
-  of the changed nets has not yet been seen to converge (`vue-eco-trial`).
-- The top's global route takes an hour, 51 minutes of it in the timing repair
-  after the route, so `make signoff` from a clean checkout is estimated at
-  about 5.5 hours against the 5 hours wanted.
+  tree of about 450 ps take about 45 ps of it. At the tree stage of this
+  pass's flow the path reads -11 ps with a fence under the drain pins
+  (-46 ps without), but the fence leaves the global route with 48 to 59
+  overflows at the spine edges of banks 0 and 1, and the same placement
+  without it routes with none (`vue-cts-ports`, `vue-route-s5`).
+- The top's flow stops on any overflow of its global route: the incremental
+  routes after the repairs ran over 35 minutes without an end, or failed
+  with GRT-0116 (`vue-route-s5`).
+- Core skew across both levels at SS, 116.6 ps against 100 ps: the rows now
+  agree within 11 ps at SS, but the top's own registers spread over 73 ps and
+  the banks stand 25 to 45 ps after their links (`flat-eco`).
+- Slew on 6 routed pins (up to 427 ps): two-pin runs on the spine's M3 whose
+  extracted capacitance ran 40% over the estimate. The flow now repairs
+  after the global route with 40% of the limit in hand, but no top has yet
+  been routed with it; the ECO stage's route of changed nets has not been
+  seen to converge (`vue-eco-trial`).
+- The flow times both corners in one session, where `at_mean_arrival` takes
+  one reference register for both; on these tops that register stood about
+  24 ps after the SS mean and 12 ps before the FF mean, so the flow reads the
+  port paths worse than sign-off does (-64 ps against -40.4 ps on
+  `drn_ready`) and its repairs aim at the wrong figure (`vue-cts-ports`).
+- `make signoff` from a clean checkout has not been run end to end, and
+  release 1.0 has not been made.
 - The bank's hold repair adds 2,936 buffers, 1,815 of them on scan hops;
   ordering the chains by clock arrival saved none (`bank-scan-order`).
 - The locked planned sizes (42,000 cells for the bank, 36,000 for the top)
@@ -99,7 +117,7 @@ is in this repository.
 | `make check-targets`, `check-targets-placed` | SLVT share, SRAM power, scan chains, routing layers and M6 bands, channels |
 | `make flat-timing` | Flat timing and core skew of both levels in OpenSTA, at SS and FF |
 | `make bank-final`, `make top-final` | The flow of each level to GDS, with every stage's database kept under `build/` |
-| `make top-eco` | The ECO stage on the routed top: slew, capacitance and hold repair, or the routed top unchanged when it has none of these misses |
+| `make top-eco` | The ECO stage on the routed top: the bank rows and hold mended by threshold-voltage swaps, which keep every wire, then slew, capacitance and hold repair with a route of the changed nets where misses remain; `TOP_ECO_SWAPS_ONLY=1` stops after the swaps |
 | `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing |
 | `make model` | The two Murphi models and their fault runs (outside CI, about 4 minutes) |
 
@@ -108,8 +126,7 @@ a line `ci: N passed, N failed`. Its steps run side by side in four lanes of
 about eight cores in all: the function checks of each level, the bank's flow
 through placement with its checks and early sign-off, the top's synthesis
 and early sign-off on views of the bank's floorplan, and the RTL checks. Run
-one at a time on three threads each they took 43.6 minutes; the whole run
-took 31 minutes on the last landing before this change, and its time with
-the lanes is not yet known. Each flow stage keeps the content
+one at a time on three threads each they took 43.6 minutes; with the lanes
+the whole of CI passed in 803 s (13.4 minutes) on the last landing. Each flow stage keeps the content
 hashes of its inputs, so a new checkout reuses a build folder whose inputs
 have not changed.

@@ -49,6 +49,29 @@ D: C, shift paths at the shift period            -11.2     -38.6      -11.2     
 
 (ps; the update ports' hold is the worst of D's hold column.)
 
+Three more placements were made after D's route had shown overflow
+(``vue-route-s5``), each run from global placement to the tree stage, and
+then through a global route alone (reserves of ``vue-route-s5`` attempt 2):
+
+===============================================  ========  =========  ========  =========  ========  ==========
+Trial                                            Worst     Total      Drain     Update     Hold      Global
+                                                 setup     setup      port      ports      (FF)      route
+===============================================  ========  =========  ========  =========  ========  ==========
+D without the drain port fence                   -45.7     -1,735     -45.7     -7.9       +9.0      no overflow
+D with the fence as an inclusive region          -11.2     -38.6      -11.2     -10.4      -14.1     overflow
+E: the fence without the next-word register      +0.1      0          +56.6     +12.2      +0.9      3 gcells
+===============================================  ========  =========  ========  =========  ========  ==========
+
+The inclusive region placed exactly as the exclusive one did. In E the
+next-word register and the buffer's entries are free, and the entries stay
+south of the port register; every path meets at the tree stage in the flow's
+own view. E's three overflowing gcells lie just inside bank 0's spine edge
+(x 74.1 to 74.7 um, y 146 and 162 um), on spine nets (a repair buffer's net
+and a hash stage's scan hop) that the router sent into gcells of no capacity.
+E's fence is the one now in the flow (``regions.tcl``), and its incremental
+routes take ``-allow_congestion`` (``global_route.tcl``), so that a few
+gcells over go on to the detailed router instead of stopping the flow.
+
 A. The drain port register, the next-word register and the taken flag stand
    in a 24 x 8.6 um fence under the drain pins (``regions.tcl``). The path
    then spans one buffer, but hold repair had put a 131 ps delay cell
@@ -91,8 +114,7 @@ before it at FF. Sign-off times one corner at a time with a reference at
 that corner's mean. On ``vue-rebuild`` the same effect read -64.0 ps on
 ``drn_ready`` in the flow's view against -40.4 ps at sign-off.
 
-Run D went on to the global route and the detailed route
-(``vue-route-s5``).
+Run D went on to the global route (``vue-route-s5``), which overflowed.
 
 Bank rows after the global route
 --------------------------------

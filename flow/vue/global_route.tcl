@@ -35,6 +35,21 @@ set_global_routing_layer_adjustment M7 0.05
 set ::env(SLEW_MARGIN) 40
 set ::env(HOLD_SLACK_MARGIN) 15
 
+# Incremental routes
+# The flow's incremental routes after its repairs stop on any overflow that
+# the first global route left (GRT-0116), since only the first call takes
+# -allow_congestion. The few gcells over go on to the detailed router, as
+# the first route's do.
+if {[info commands ::vue_global_route] eq ""} {
+  rename ::global_route ::vue_global_route
+  proc ::global_route {args} {
+    if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+      lappend args -allow_congestion
+    }
+    uplevel 1 [list ::vue_global_route {*}$args]
+  }
+}
+
 # The input ports' nets stay out of the hold repair after the global route
 # too, as in the tree step (port_nets.tcl). The row balance below frees them.
 source [file join [file dirname [info script]] port_nets.tcl]

@@ -69,14 +69,17 @@ fence drain [list $spine_west [expr {$middle - 30}] $spine_east [expr {$middle +
   {u_drain_stage.*}
 
 # Drain port register
-# The port register, the next-word register and the taken flag load under
-# drn_ready, whose budget leaves about 330 ps at SS from the pin to 66 load
-# selects. Left free, the placer drew them 70 to 230 um south along the spine
-# toward the buffer's entries (rebuilt top: drn_ready -40 ps at sign-off, five
-# buffers in its fan-out). They stand in a box of the north strip under the
-# drain pins. The buffer's entries stay free: their words have a whole cycle
-# to the port register.
+# The port register and the taken flag load under drn_ready, whose budget
+# leaves about 330 ps at SS from the pin to 66 load selects. Left free, the
+# placer drew them 70 to 230 um south along the spine toward the buffer's
+# entries (rebuilt top: drn_ready -40 ps at sign-off, five buffers in its
+# fan-out). They stand in a box of the north strip under the drain pins. The
+# next-word register and the buffer's entries stay free: their words have a
+# whole cycle to the port register. With the next-word register in the box
+# too, the entries followed it north and the global route overflowed at the
+# spine edges of banks 0 and 1 (48 to 59 gcells, vue-route-s5); without it,
+# 3 (vue-cts-ports, trial E).
 set core_north [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set spine_middle [expr {([ord::dbu_to_microns [$west_bank xMax]] + [ord::dbu_to_microns [$east_bank xMin]]) / 2}]
 fence drain_port [list [expr {$spine_middle - 12}] [expr {$core_north - 8.64}] [expr {$spine_middle + 12}] $core_north] \
-  {u_drain_output.drn_* u_drain_output.next_* u_drain_output.taken*}
+  {u_drain_output.drn_* u_drain_output.taken*}

@@ -34,12 +34,15 @@ instance at both corners and misses core skew at SS (116.6 ps, 91.5 ps at
 FF; `flat-eco`).
 
 The flow has since changed at the tree stage and after the global route
-(commit 0fc25c5, `vue-cts-ports`): on this pass's placement the tree stage
-went from -116 to -11 ps of worst setup and from -7,107 to -39 ps in all, in
-the flow's own view. That top has not been routed: its global route leaves
-48 to 59 overflows at the spine edges of banks 0 and 1, and the flow's
-incremental routes after the repairs then do not end or fail
-(`vue-route-s5`). The RTL is frozen at commit add9b78 (see the plan, section
+(commits 0fc25c5 and 6eb901c, `vue-cts-ports`). On this pass's placements
+the tree stage went from -116 ps of worst setup and -7,107 ps in all to
++0.1 ps and 0, with hold at +0.9 ps, in the flow's own view (trial E: the
+drain port register fenced under its pins, hold delays kept off shared
+input-port nets, shift paths out of the flow's setup repair). That top has
+not yet been routed to the end: an earlier fence left the global route with
+48 to 59 overflows at the spine edges of banks 0 and 1, after which the
+incremental routes of the repairs did not end or failed (`vue-route-s5`);
+trial E's global route alone leaves 3. The RTL is frozen at commit add9b78 (see the plan, section
 RTL freeze). Each figure below names its run record in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -68,14 +71,14 @@ RTL freeze). Each figure below names its run record in `runs/`.
 - Setup on `drn_ready` into the 64-bit drain port register: -40.4 ps at
   sign-off on the routed top (-90.2 ps in flat timing). Each budget counts
   from the registers' mean clock arrival, and the 5% derates on a register
-  tree of about 450 ps take about 45 ps of it. At the tree stage of this
-  pass's flow the path reads -11 ps with a fence under the drain pins
-  (-46 ps without), but the fence leaves the global route with 48 to 59
-  overflows at the spine edges of banks 0 and 1, and the same placement
-  without it routes with none (`vue-cts-ports`, `vue-route-s5`).
-- The top's flow stops on any overflow of its global route: the incremental
-  routes after the repairs ran over 35 minutes without an end, or failed
-  with GRT-0116 (`vue-route-s5`).
+  tree of about 450 ps take about 45 ps of it. At the tree stage of the
+  current flow the path reads +56.6 ps (trial E, `vue-cts-ports`); that top
+  is not yet routed.
+- The top's flow met overflow in its global route on this pass's
+  placements; the incremental routes after the repairs then ran over 35
+  minutes without an end, or failed with GRT-0116 (`vue-route-s5`). The
+  incremental routes now accept a few gcells over, which has not yet been
+  seen through a full route.
 - Core skew across both levels at SS, 116.6 ps against 100 ps: the rows now
   agree within 11 ps at SS, but the top's own registers spread over 73 ps and
   the banks stand 25 to 45 ps after their links (`flat-eco`).

@@ -47,7 +47,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
 # The spine between the two link strips carries the ingress lanes from the
 # south strip to the crossbar at the spine's centre, and the drain words on
 # to the north strip. The ingress hash stages stand half way along the first
-# run and the drain stage half way along the second, each in 60 um of spine.
+# run, in 100 um of spine, and the drain stage half way along the second, in
+# 60 um.
 # A channel of 2.7 um on either side stays open for buffers, which join no
 # fence.
 set channel 2.7
@@ -61,8 +62,11 @@ set row2_bottom [ord::dbu_to_microns [[[$block findInst u_bank4] getBBox] yMin]]
 set centre [expr {($row1_top + $row2_bottom) / 2}]
 set north [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
+# The ingress fence is 100 um tall: at 60 um, with the drain port fenced in
+# the north strip, the global route overflowed on a few gcells at the spine
+# edges of banks 0 and 1 beside it (vue-cts-ports, trials E and F).
 set middle [expr {($south + $centre) / 2}]
-fence ingress [list $spine_west [expr {$middle - 30}] $spine_east [expr {$middle + 30}]] \
+fence ingress [list $spine_west [expr {$middle - 50}] $spine_east [expr {$middle + 50}]] \
   {u_ingress*.u_hash.*}
 set middle [expr {($centre + $north) / 2}]
 fence drain [list $spine_west [expr {$middle - 30}] $spine_east [expr {$middle + 30}]] \
@@ -78,7 +82,8 @@ fence drain [list $spine_west [expr {$middle - 30}] $spine_east [expr {$middle +
 # whole cycle to the port register. With the next-word register in the box
 # too, the entries followed it north and the global route overflowed at the
 # spine edges of banks 0 and 1 (48 to 59 gcells, vue-route-s5); without it,
-# 3 (vue-cts-ports, trial E).
+# 3 (vue-cts-ports, trial E), and none with the taller ingress fence below
+# (trial F).
 set core_north [ord::dbu_to_microns [[$block getCoreArea] yMax]]
 set spine_middle [expr {([ord::dbu_to_microns [$west_bank xMax]] + [ord::dbu_to_microns [$east_bank xMin]]) / 2}]
 fence drain_port [list [expr {$spine_middle - 12}] [expr {$core_north - 8.64}] [expr {$spine_middle + 12}] $core_north] \

@@ -219,3 +219,13 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - core skew 116.6 ps (SS), 91.5 ps (FF)
      - ``flat-eco.rst``
+   * - Top tree stage, trial F (drain port fence without the next-word register, ingress fence 100 um)
+     - ``vue``
+     - clock tree, then global route alone
+     - +1.9 (update lane 3)
+     - 0
+     - +5.7 (estimate)
+     - 0
+     - n/a
+     - global route 1 min 23 s
+     - ``vue-cts-ports.rst``

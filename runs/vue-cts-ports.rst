@@ -60,6 +60,7 @@ Trial                                            Worst     Total      Drain     
 D without the drain port fence                   -45.7     -1,735     -45.7     -7.9       +9.0      no overflow
 D with the fence as an inclusive region          -11.2     -38.6      -11.2     -10.4      -14.1     overflow
 E: the fence without the next-word register      +0.1      0          +56.6     +12.2      +0.9      3 gcells
+F: E with the ingress fence 100 um tall (60)     +1.9      0          +70.7     +1.9       +5.7      no overflow
 ===============================================  ========  =========  ========  =========  ========  ==========
 
 The inclusive region placed exactly as the exclusive one did. In E the
@@ -68,9 +69,19 @@ south of the port register; every path meets at the tree stage in the flow's
 own view. E's three overflowing gcells lie just inside bank 0's spine edge
 (x 74.1 to 74.7 um, y 146 and 162 um), on spine nets (a repair buffer's net
 and a hash stage's scan hop) that the router sent into gcells of no capacity.
-E's fence is the one now in the flow (``regions.tcl``), and its incremental
-routes take ``-allow_congestion`` (``global_route.tcl``), so that a few
-gcells over go on to the detailed router instead of stopping the flow.
+E's global route with its repairs (flow variant pv3) then took 20 min in
+all, against 60 min on ``vue-rebuild``: the repair of setup and hold after
+the route worked on 42 setup endpoints for 8 min 18 s (51 min before), and
+its incremental routes took 16 and 19 s; the row balance found the rows at
+3, 7, 11 and 11 ps and left them. Its detailed route was stopped for F.
+
+F lets the ingress hash stages spread over 100 um of spine instead of 60,
+beside the gcells where E overflowed; its global route alone took 1 min
+23 s with no overflow (GP of 2 min 30 s, tree stage 3 min 45 s). F's fences
+are the ones now in the flow (``regions.tcl``, commit d397064), and the
+incremental routes take ``-allow_congestion`` (``global_route.tcl``), so
+that a few gcells over would go on to the detailed router instead of
+stopping the flow.
 
 A. The drain port register, the next-word register and the taken flag stand
    in a 24 x 8.6 um fence under the drain pins (``regions.tcl``). The path

@@ -34,15 +34,15 @@ instance at both corners and misses core skew at SS (116.6 ps, 91.5 ps at
 FF; `flat-eco`).
 
 The flow has since changed at the tree stage and after the global route
-(commits 0fc25c5 and 6eb901c, `vue-cts-ports`). On this pass's placements
+(commits 0fc25c5 to d397064, `vue-cts-ports`). On this pass's placements
 the tree stage went from -116 ps of worst setup and -7,107 ps in all to
-+0.1 ps and 0, with hold at +0.9 ps, in the flow's own view (trial E: the
-drain port register fenced under its pins, hold delays kept off shared
-input-port nets, shift paths out of the flow's setup repair). That top has
-not yet been routed to the end: an earlier fence left the global route with
-48 to 59 overflows at the spine edges of banks 0 and 1, after which the
-incremental routes of the repairs did not end or failed (`vue-route-s5`);
-trial E's global route alone leaves 3. The RTL is frozen at commit add9b78 (see the plan, section
++1.9 ps and 0, with hold at +5.7 ps, in the flow's own view (trial F: the
+drain port register fenced under its pins, a taller ingress fence, hold
+delays kept off shared input-port nets, shift paths out of the flow's setup
+repair), and its global route ends with no overflow. That top has not yet
+been routed to the end: an earlier fence left the global route with 48 to
+59 overflows at the spine edges of banks 0 and 1, after which the
+incremental routes of the repairs did not end or failed (`vue-route-s5`). The RTL is frozen at commit add9b78 (see the plan, section
 RTL freeze). Each figure below names its run record in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -72,7 +72,7 @@ RTL freeze). Each figure below names its run record in `runs/`.
   sign-off on the routed top (-90.2 ps in flat timing). Each budget counts
   from the registers' mean clock arrival, and the 5% derates on a register
   tree of about 450 ps take about 45 ps of it. At the tree stage of the
-  current flow the path reads +56.6 ps (trial E, `vue-cts-ports`); that top
+  current flow the path reads +70.7 ps (trial F, `vue-cts-ports`); that top
   is not yet routed.
 - The top's flow met overflow in its global route on this pass's
   placements; the incremental routes after the repairs then ran over 35

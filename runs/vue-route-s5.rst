@@ -58,3 +58,23 @@ so the next steps are a placement blockage (soft) over the spine strip beside
 the pin columns of rows 0 and 1, or a lower reserve on M4 at the bank edges
 only (set_global_routing_region_adjustment), judged at the global route
 (about 20 minutes), before a full route is started.
+
+Trial F to the detailed route
+-----------------------------
+
+The placement of trial F (``vue-cts-ports``, the fences of commit d397064)
+was taken through the route stage as flow variant pv5, on 14 threads:
+
+==================  ==========================================================
+Stage               Result
+==================  ==========================================================
+Global route        no overflow; 14 min for the whole stage, 7 min 20 s of it
+                    in the timing repair after the route (12 setup and 887
+                    hold endpoints found); its incremental routes 12 s each;
+                    rows 5, 3, 4 and 2 ps after their links, left as they were
+Detailed route      7,805, 741, 327, 3, 1, 1, 0 violations in 7 passes,
+                    1 h 12 min
+==================  ==========================================================
+
+Its final report, the ECO stage and a sign-off of its timing were still to
+run when this record was written.

@@ -76,5 +76,12 @@ Detailed route      7,805, 741, 327, 3, 1, 1, 0 violations in 7 passes,
                     1 h 12 min
 ==================  ==========================================================
 
-Its final report, the ECO stage and a sign-off of its timing were still to
-run when this record was written.
+The ECO stage in swaps-only mode (flow variant pv5eco), in its own
+two-corner view on the flow's extraction: no trunk cell needed a swap; 18
+cells went one threshold-voltage step slower for hold, which left 3 hold
+endpoints at FF (worst -2.26 ps, ``u_crossbar.send_value[186]`` SI); 2 pins
+over the slew limit remain (worst 348.5 ps at ``_21744_/B``; 6 pins and
+427 ps on ``vue-rebuild``); setup at SS reads -15.9 ps on update lane 3's port
+register (35 endpoints) in this view, which sits about 20 ps under sign-off's
+on port paths (``vue-cts-ports``). A sign-off of its timing
+(``--only timing``) was still to run when this record was written.

@@ -83,5 +83,28 @@ endpoints at FF (worst -2.26 ps, ``u_crossbar.send_value[186]`` SI); 2 pins
 over the slew limit remain (worst 348.5 ps at ``_21744_/B``; 6 pins and
 427 ps on ``vue-rebuild``); setup at SS reads -15.9 ps on update lane 3's port
 register (35 endpoints) in this view, which sits about 20 ps under sign-off's
-on port paths (``vue-cts-ports``). A sign-off of its timing
-(``--only timing``) was still to run when this record was written.
+on port paths (``vue-cts-ports``).
+
+``signoff run signoff/vue.toml -D top=pv5eco --only timing --out
+build/signoff-pv5 -j 8`` (a partial run: DRC, LVS, IR, equivalence and the
+benches left out):
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed
+   OPEN  electrical   7 of 13 items passed
+   FAIL  slack        30 of 33 items passed
+   PASS  corners      11 of 11 items passed
+
+====================  ==========================================  ==========================================
+Item                  ``vue-eco-swaps`` (top of ``vue-rebuild``)  Trial F, routed, ECO swaps
+====================  ==========================================  ==========================================
+Setup, func SS        -40.4 ps, 91 endpoints, -1.575 ns           -13.5 ps, 30 endpoints, -0.105 ns
+                      (drn_ready)                                 (upd3_valid into lane 3's port register)
+Hold, FF              +0.065 ps                                   -2.3 ps, 3 endpoints
+                                                                  (u_link3/drn_data[12] to a crossbar SI)
+Slew                  6 pins, 427 ps                              2 pins, 348.5 ps at SS
+====================  ==========================================  ==========================================
+
+The drain port path now meets; the update port registers' setup is the
+worst path, as the tree stage's hold/setup squeeze on them had shown.

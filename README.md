@@ -39,10 +39,12 @@ the tree stage went from -116 ps of worst setup and -7,107 ps in all to
 +1.9 ps and 0, with hold at +5.7 ps, in the flow's own view (trial F: the
 drain port register fenced under its pins, a taller ingress fence, hold
 delays kept off shared input-port nets, shift paths out of the flow's setup
-repair), and its global route ends with no overflow. That top has not yet
-been routed to the end: an earlier fence left the global route with 48 to
-59 overflows at the spine edges of banks 0 and 1, after which the
-incremental routes of the repairs did not end or failed (`vue-route-s5`). The RTL is frozen at commit add9b78 (see the plan, section
+repair), and its global route ends with no overflow. Routed (no router
+violation in 7 passes) and taken through the ECO stage's swaps, that top
+reads, in a sign-off of its timing alone (`--only timing`, partial): setup
+-13.5 ps at SS on 30 endpoints (`upd3_valid` into update lane 3's port
+register; `drn_ready` now meets), hold -2.3 ps at FF on 3 endpoints, slew
+2 pins at 348.5 ps (`vue-route-s5`). It has not had a full sign-off. The RTL is frozen at commit add9b78 (see the plan, section
 RTL freeze). Each figure below names its run record in `runs/`.
 
 | Target | Specification | Measured | Run |

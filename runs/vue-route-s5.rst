@@ -95,6 +95,16 @@ benches left out):
    OPEN  electrical   7 of 13 items passed
    FAIL  slack        30 of 33 items passed
    PASS  corners      11 of 11 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   FAIL  clocks       14 of 16 items passed
+   PASS  sdc          21 of 21 items passed
+   SIGNOFF FAIL vue (not signed off): 5 passed; failed: slack, clocks; open: electrical; not run: ...
+
+The ``clocks`` failure is new on this top: clock slew at TT of 158.45 ps
+against 60 ps on 12 of 5,167 register clock pins (worst
+``u_crossbar.credit_available[3]``), in both modes; its cause was not yet
+read when this record was written.
 
 ====================  ==========================================  ==========================================
 Item                  ``vue-eco-swaps`` (top of ``vue-rebuild``)  Trial F, routed, ECO swaps

@@ -44,7 +44,8 @@ violation in 7 passes) and taken through the ECO stage's swaps, that top
 reads, in a sign-off of its timing alone (`--only timing`, partial): setup
 -13.5 ps at SS on 30 endpoints (`upd3_valid` into update lane 3's port
 register; `drn_ready` now meets), hold -2.3 ps at FF on 3 endpoints, slew
-2 pins at 348.5 ps (`vue-route-s5`). It has not had a full sign-off. The RTL is frozen at commit add9b78 (see the plan, section
+2 pins at 348.5 ps, and a new clock slew miss at TT (158 ps on 12 register
+clock pins against 60 ps) (`vue-route-s5`). It has not had a full sign-off. The RTL is frozen at commit add9b78 (see the plan, section
 RTL freeze). Each figure below names its run record in `runs/`.
 
 | Target | Specification | Measured | Run |

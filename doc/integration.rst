@@ -110,8 +110,9 @@ Clock
 bank rows 1 and 2 (y = 334.80 to 339.12 um, ``vue-rebuild``), and runs east
 through that channel to the root at the middle of the spine (x = 89.7 um).
 From the root two structures fan out. The register tree, built by the tree
-builder with buffers 150 um apart and then evened out by our clock gate taps
-and skew trim, clocks the top's own registers. A trunk of our own runs north
+builder with buffers 60 um apart, its far sinks moved to a nearer leaf or
+given a repeater, and then evened out by our clock gate taps and skew trim,
+clocks the top's own registers. A trunk of our own runs north
 and south along the spine to a driver for each row of two banks, with a buffer
 at least every 100 um. Each row gets delay stages until its banks' mean
 register arrival lies in the middle of the window that the bank constraint set

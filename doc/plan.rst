@@ -399,6 +399,15 @@ buffers in front of it until they reach the tree's 90th percentile, and a
 leaf that is more than 20 ps late takes its input from a nearby leaf's input
 net behind the same clock gate instead.
 
+Before those steps, every register or clock gate more than 40 um from the
+buffer that drives it, or with more than 60 ps of clock slew at SS by the
+placement's estimate, moves to the nearest leaf net within 40 um whose
+arrival suits it, or gets a repeater of its own beside it. The tree
+builder's sink clusters had left 19 clock pins 52 to 156 um from their
+driver, and at TT their clock slew reached 158 to 173 ps against the 60 ps
+limit once routed (run record ``vue-clock-sinks``). A clock gate moves up its
+branch only as far as a driver within 40 um.
+
 The eight bank clock pins are not on that tree. A trunk of our own runs from
 the clock port to the middle of the spine and from there north and south to a
 driver for each row of two banks, with a buffer at least every 100 um. Each

@@ -32,7 +32,7 @@ TOP_RTL_FILES = $(shell $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/
 TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_BANK_FILES) constraints/vue/func.sdc flow/vue/config.mk
 TOP_FLOORPLAN_INPUTS = $(sort $(wildcard $(TOP_ROOT)/flow/lib/*.tcl)) flow/vue/floorplan.tcl flow/vue/scan.tcl flow/vue/pdn.tcl flow/vue/wire_rc.tcl flow/vue/fastroute.tcl
 TOP_PLACE_INPUTS = flow/vue/regions.tcl
-TOP_CTS_INPUTS = flow/vue/shift_paths.tcl flow/vue/port_nets.tcl flow/vue/pre_cts.tcl flow/vue/gate_balance.tcl flow/vue/skew_trim.tcl flow/vue/bank_clocks.tcl flow/vue/cts.tcl
+TOP_CTS_INPUTS = flow/vue/clock_sinks.tcl flow/vue/shift_paths.tcl flow/vue/port_nets.tcl flow/vue/pre_cts.tcl flow/vue/gate_balance.tcl flow/vue/skew_trim.tcl flow/vue/bank_clocks.tcl flow/vue/cts.tcl
 TOP_ROUTE_INPUTS = flow/vue/route.mk flow/vue/global_route.tcl flow/vue/row_balance.tcl flow/vue/port_nets.tcl
 TOP_FINAL_INPUTS = constraints/vue/shift.sdc
 

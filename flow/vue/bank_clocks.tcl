@@ -33,7 +33,7 @@ foreach corner {slow fast} {
   dict set insertion $corner [expr {[string trim [read $stream]] * 1e-12}]
   close $stream
 }
-utl::info FLW 957 [format "Bank mean register arrival %.0f ps slow, %.0f ps fast." \
+utl::info FLW 981 [format "Bank mean register arrival %.0f ps slow, %.0f ps fast." \
   [expr {[dict get $insertion slow] * 1e12}] [expr {[dict get $insertion fast] * 1e12}]]
 
 # One buffer between a net and some of its loads

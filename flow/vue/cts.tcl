@@ -8,6 +8,9 @@ set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
 source [file join [file dirname [info script]] gate_balance.tcl]
+source [file join [file dirname [info script]] clock_sinks.tcl]
+vue_clock_sinks
+estimate_parasitics -placement
 source [file join [file dirname [info script]] skew_trim.tcl]
 source [file join [file dirname [info script]] bank_clocks.tcl]
 read_sdc $::env(TOP_SDC_FILE)
@@ -21,6 +24,16 @@ estimate_parasitics -placement
 # xp cells) take a third of the buffers that plain buffers would.
 source [file join [file dirname [info script]] port_nets.tcl]
 utl::info FLW 977 "[vue_split_port_loads] register loads of input buffers given a branch of their own."
+estimate_parasitics -placement
+
+# Long wires
+# Two-pin runs of 140 to 145 um, routed wholly on M3 up the spine, reached
+# 333 and 349 ps of slew at SS once extracted, over the 320 ps limit that the
+# estimate after the global route, with 40% in hand, had kept. Every signal
+# net longer than 100 um is split here, on the placement's estimate: the same
+# repair after the global route took over 40 minutes for 13,000 of 28,000
+# nets.
+repair_design -max_wire_length 100
 estimate_parasitics -placement
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells */HB*]

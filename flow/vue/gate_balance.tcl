@@ -43,6 +43,31 @@ proc registers_behind {net} {
   return $found
 }
 
+# Input pin of a clock buffer
+proc leaf_input {leaf} {
+  foreach pin [[[ord::get_db_block] findInst $leaf] getITerms] {
+    if {[$pin isInputSignal]} {
+      return $pin
+    }
+  }
+}
+
+# Clock gate of a branch: the first cell above the net that is not a buffer,
+# or none when the branch reaches the port
+proc branch_gate {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[leaf_input [$inst getName]] getNet]
+  }
+}
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
@@ -104,6 +129,14 @@ dict for {gate behind} $gates {
     set upper [$input getNet]
     set gain [expr {$here - [clock_arrival_at [$inst getName]/[[$input getMTerm] getName]]}]
     if {$gain > $late + 10e-12} break
+    # A gate more than 40 um from its clock driver broke the clock slew
+    # limit at TT (172 ps on u_link7's drain gate, 156 um away).
+    set upper_driver [$upper getFirstOutput]
+    if {$upper_driver ne "NULL"} {
+      lassign [[$upper_driver getInst] getLocation] ux uy
+      lassign [[$block findInst $gate] getLocation] gx gy
+      if {abs($ux - $gx) + abs($uy - $gy) > [ord::microns_to_dbu 40]} break
+    }
     set target $upper
     set net $upper
   }

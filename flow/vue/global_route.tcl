@@ -35,6 +35,13 @@ set_global_routing_layer_adjustment M7 0.05
 set ::env(SLEW_MARGIN) 40
 set ::env(HOLD_SLACK_MARGIN) 15
 
+# On trial F's routed top the update lanes' port registers lost 19 ps of
+# setup between the global route (+3.5 ps, so not repaired) and the
+# extracted route (-15.3 ps in the flow's view): the 64-load enable net of
+# lane 3's port register reached its far loads with 164 ps of slew. The
+# setup repair after the global route keeps 20 ps in hand.
+set ::env(SETUP_SLACK_MARGIN) 20
+
 # Incremental routes
 # The flow's incremental routes after its repairs stop on any overflow that
 # the first global route left (GRT-0116), since only the first call takes

@@ -43,30 +43,6 @@ proc leaf_registers {latencies} {
   return $leaves
 }
 
-proc leaf_input {leaf} {
-  foreach pin [[[ord::get_db_block] findInst $leaf] getITerms] {
-    if {[$pin isInputSignal]} {
-      return $pin
-    }
-  }
-}
-
-# Clock gate of a branch: the first cell above the net that is not a buffer,
-# or none when the branch reaches the port
-proc branch_gate {net} {
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-      return [$inst getName]
-    }
-    set net [[leaf_input [$inst getName]] getNet]
-  }
-}
-
 proc register_gates {} {
   set gates {}
   foreach inst [[ord::get_db_block] getInsts] {

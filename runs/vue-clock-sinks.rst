@@ -1,0 +1,109 @@
+Top: far clock sinks, long wires and the update-port setup (trial G)
+===================================================================
+
+The partial sign-off of trial F's routed top (flow variant ``pv5`` with the
+ECO stage's swaps, ``vue-route-s5``) failed three items besides those already
+listed: clock slew at TT, setup on the update ports and hold on three scan
+paths. This record reads their causes on that database and gives trial G,
+the flow of this record's commit run again from the tree stage on trial F's
+placement (variant ``pv6``).
+
+Clock slew at TT
+----------------
+
+Sign-off read 158.45 ps at ``u_crossbar.credit_available[3]$_SDFF_PP1_/CLK``
+(limit 60 ps), 12 of 5,167 clock pins over. An own STA at TT on the flow's
+extraction of the same database (``openroad``, TT Liberty, ``6_final.spef``)
+gave 19 pins over, every one a sink far from the buffer that drives it:
+
+================================================  =========  ==================
+Clock pin                                         TT slew    Distance to driver
+================================================  =========  ==================
+``u_link7/u_drain_gate.u_icg/CLK``                172.6 ps   156 um
+``u_crossbar.credit_available[3]/CLK``            158.4 ps   142 um
+``u_link4/bank_req_valid/CLK``                    158.0 ps   151 um
+``u_reg_core.read_data[15,16,20]/CLK``            142 ps     122 um
+``u_link0/drn_valid/CLK``                         92.5 ps    104 um
+``u_link0/bank_cfg_init[22]/CLK``                 84.7 ps    72 um
+``u_crossbar.g_head[0].u_head`` (5 registers)     82 ps      74 to 76 um
+``u_link0..2/u_drain_gate.u_icg/CLK``             71 to 81   75 to 82 um
+``u_ingress2,3`` skid gates (3 gates)             64 to 67   52 to 64 um
+================================================  =========  ==================
+
+The tree builder's sink clusters put them there, not our own steps: the
+clock gate step moved no gate on this top (``FLW-0957 Moved 0 of 38 clock
+gates``), and the registers did not move after placement. For
+``credit_available[3]`` the chain is ``skew_trim_29`` at (95.9, 54.5) um,
+then the tree builder's wire repeater ``wire9677`` (BUFx16f), whose net
+carries two ``u_link1`` registers at y = 74 to 77 um and this register at
+y = 180 um.
+
+Fix (``flow/vue/clock_sinks.tcl``, tree stage, before the skew trim): each
+sink more than 40 um from its driver, or with more than 60 ps of clock slew
+at SS by the placement's estimate, moves to the nearest leaf net (one that
+drives no buffer) within 40 um, behind the same clock gate, whose driver's
+output comes at most 5 ps after the sink's arrival and at most 20 ps before
+it, or down to 30 ps before the registers' mean for a late sink. A sink with
+no such net gets a BUFx12f repeater beside it. Versions rejected at the tree
+stage:
+
+* nets inside the tree allowed: a register on ``wire9674``'s net made the
+  skew trim delay everything below it, and ``u_link5``'s request registers
+  came 80 ps after the mean;
+* the repeater halfway to the driver: still 63 um of wire to the sink;
+* 40 um alone: ``u_link5/bank_req_valid``, 38 um from the heavily loaded
+  repeater ``max_length9676``, still read 72.6 ps at TT by the estimate;
+* 30 um alone: 86 sinks moved and 25 repeated, 16 leaves over 20 ps late,
+  the ingress port registers' leaves one trim later, and hold repair put a
+  90 ps delay cell (HB4xp67) on ``upd3_data[5]``'s path to its port
+  register: worst setup -13.3 ps at the tree stage (TNS -141 ps). Its global
+  route stage, with the 20 ps setup margin below, still repaired setup to
+  +20.2 ps in the flow's view; it was stopped there for the version above.
+
+Update-port setup
+-----------------
+
+``upd3_valid`` to ``u_ingress3.u_port.out_data[62]$_DFFE_PP_/D``, -13.5 ps at
+SS (30 endpoints). The path runs through the skid's load enable,
+``place7121`` (BUFx6f) driving 64 loads spread over 39 um of the spine with
+40 fF; its far loads see 164 ps of slew, and the OA211 after it takes
+112 ps. The flow's setup repair after the global route read this path at
++3.5 ps and so did not touch it; the routed and extracted database reads
+-15.3 ps in the flow's own view. The repair after the global route now keeps
+20 ps in hand (``SETUP_SLACK_MARGIN``).
+
+Slew on long nets
+-----------------
+
+``_21744_/B`` 348.5 ps and ``_21756_/B`` 332.9 ps at SS: two-pin nets of 145
+and 140 um from ``place6942`` and ``place6941`` at y = 300 to 305 um to their
+loads at y = 440 to 450 um, routed wholly on M3. The estimate after the
+global route, with 40% of the limit in hand, had kept them. The tree stage
+now splits every signal net longer than 100 um (``repair_design
+-max_wire_length 100``, on the placement's estimate). The same repair after
+the global route was tried first and stopped: after 40 minutes it had passed
+13,000 of 28,000 nets (830 repaired).
+
+Trial G at the tree stage
+-------------------------
+
+Flow's own view (two corners, estimated parasitics, SDC of the flow), and
+the clock pins over 60 ps at TT by an own STA on the estimate (TT Liberty,
+``set_wire_rc -clock -layer M5``):
+
+==========================  ============  ============
+Item                        Trial F       Trial G
+==========================  ============  ============
+Far sinks moved, repeated   (none)        50, 12
+Long nets split             (none)        1,386 nets, 1,387 buffers
+Register arrivals at SS     432 to 492    435 to 526
+Leaves over 20 ps late      2             4
+Worst setup                 +1.9 ps       +2.21 ps
+Worst hold                  +5.7 ps       +7.04 ps
+TT clock pins over 60 ps    13            0
+==========================  ============  ============
+
+The sinks still late at the tree stage are on repeaters
+(``u_link4/bank_req_value[1]`` 527.6 ps, ``u_link7/req_credit`` 530.4 ps,
+against a mean of 452 ps); both were as late before, at the end of their
+long wires.

@@ -133,6 +133,6 @@ about eight cores in all: the function checks of each level, the bank's flow
 through placement with its checks and early sign-off, the top's synthesis
 and early sign-off on views of the bank's floorplan, and the RTL checks. Run
 one at a time on three threads each they took 43.6 minutes; with the lanes
-the whole of CI passed in 803 s (13.4 minutes) on the last landing. Each flow stage keeps the content
+the whole of CI passed in 1003 s (16.7 minutes) on the landing of commit 3d1dd01. Each flow stage keeps the content
 hashes of its inputs, so a new checkout reuses a build folder whose inputs
 have not changed.

@@ -4,9 +4,11 @@
 # GDS in the flow variant TOP_ECO_VARIANT, as the stage after top-final.
 
 TOP_ECO_VARIANT ?= eco
-# TOP_ECO_SWAPS_ONLY=1 stops after the threshold-voltage swaps, so that no
-# wire moves, whatever misses remain.
-TOP_ECO_SWAPS_ONLY ?= 0
+# TOP_ECO_SWAPS_ONLY=1, the default, stops after the threshold-voltage swaps,
+# so that no wire moves, whatever misses remain. With 0 the stage goes on to
+# repair and route the changed nets, which has not yet routed to the end on
+# a routed top (vue-eco-trial).
+TOP_ECO_SWAPS_ONLY ?= 1
 export TOP_ECO_SWAPS_ONLY
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/vue/$(TOP_ECO_VARIANT)

@@ -229,3 +229,43 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - global route 1 min 23 s
      - ``vue-cts-ports.rst``
+   * - Top sign-off, rebuilt top with the ECO stage's swaps (flow variant eco)
+     - ``vue``
+     - sign-off (SIGNOFF FAIL, 27 passed)
+     - -40.4 (drn_ready)
+     - -1,575
+     - +0.065
+     - 0
+     - 0 (sign-off)
+     - 6 slew pins open, IR 1.29%
+     - ``vue-eco-swaps.rst``
+   * - Top routed, trial F, with the ECO stage's swaps (flow variants pv5, pv5eco)
+     - ``vue``
+     - GDS, partial sign-off (timing only)
+     - -13.5 (upd3_valid)
+     - -105
+     - -2.3 (3 scan endpoints)
+     - 0
+     - 0 (router)
+     - 2 slew pins; TT clock slew 158.45 ps on 12 pins
+     - ``vue-route-s5.rst``, ``vue-clock-sinks.rst``
+   * - Top tree stage, trial G (far clock sinks, long nets split)
+     - ``vue``
+     - clock tree
+     - +2.21 (update lane 3)
+     - 0
+     - +7.04 (estimate)
+     - n/a
+     - n/a
+     - 50 sinks moved, 12 repeated, 1,387 long-net buffers
+     - ``vue-clock-sinks.rst``
+   * - Top routed, trial G, with the ECO stage's swaps (flow variants pv7, pv7eco)
+     - ``vue``
+     - GDS, sign-off (SIGNOFF FAIL)
+     - -27.0 (u_drain.low_bank[0] to out_data[53])
+     - -156.6
+     - -5.37 (5 scan endpoints)
+     - 0
+     - 0 (router)
+     - slew and clock slew met; port skew 56.3 ps on 3 registers
+     - ``vue-clock-sinks.rst``

@@ -107,3 +107,61 @@ The sinks still late at the tree stage are on repeaters
 (``u_link4/bank_req_value[1]`` 527.6 ps, ``u_link7/req_credit`` 530.4 ps,
 against a mean of 452 ps); both were as late before, at the end of their
 long wires.
+
+Trial G routed
+--------------
+
+Flow variant ``pv7`` (the flow of commit 86937bd) from the tree stage of
+trial F's placement, on 12 threads, then the ECO stage in swaps-only mode
+(variant ``pv7eco``).
+
+======================================  ==========================================
+Stage                                   Result
+======================================  ==========================================
+Tree stage                              7 min 13 s
+Global route stage                      14 min 46 s, no overflow; 259 buffers for
+                                        slew; setup repair on 62 endpoints to
+                                        +20.06 ps (the 20 ps margin); 43 hold buffers
+Detailed route                          59 min 59 s, 8,056, 758, 311, 9, 3, 3, 0
+                                        violations in 7 passes
+Finish and report                       about 7 min
+ECO stage (swaps only)                  1 bank trunk cell; 26 cells one step
+                                        slower for hold (15 endpoints at -17.44 ps
+                                        before, at FF, in the stage's view)
+======================================  ==========================================
+
+.. image:: vue-clock-sinks.png
+
+Sign-off of ``pv7eco`` (``signoff run signoff/vue.toml -D top=pv7eco``):
+
+=========================  =============================  ===================================
+Item                       Trial F (pv5eco, timing only)  Trial G (pv7eco)
+=========================  =============================  ===================================
+Setup at SS                -13.5 ps, 30 endpoints         -27.0 ps, 16 endpoints (-156.6 ps in
+                           (upd3_valid)                   all), u_drain.low_bank[0] to
+                                                          u_drain.out_data[53]
+Hold at FF, both modes     -2.3 ps, 3 endpoints           -5.37 ps, 5 endpoints (-13.2 ps in
+                                                          all), skid_data[42] to
+                                                          u_link1/drn_data[61]/SI
+Slew at SS and TT          2 pins, 348.5 ps               none over
+Clock slew at TT           12 pins, 158.45 ps             none over
+Port skew                  22.6 ps (SS), 32.1 ps (FF)     56.3 ps at SS, 3 of 615 port
+                                                          registers over 44.45 ps
+                                                          (u_link1/drn_data[17])
+=========================  =============================  ===================================
+
+Both clock items and slew are closed. Three new misses:
+
+* ``u_link1``'s drain registers sit behind the link's drain clock gate,
+  which now has a repeater of its own: the gate came 20 ps later, and the
+  registers 56 ps after the mean (38.7 ps on trial F at the tree stage). That
+  is the port skew miss, and, with the capture later, the hold misses into
+  their scan inputs. A clock gate that finds no nearer net should stay.
+* The drain path from ``low_bank[0]`` read +20 ps after the global route
+  and -27.0 ps routed; on trial F the same path read +12.6 ps routed. Most of
+  the difference is ``place9216``'s 20-load net (130.5 ps against 84.1 ps),
+  and one of the long-net buffers (``wire9798``) on the path.
+* The ingress port registers stand 22 to 32 ps after the mean, as on trial F.
+
+The flow's own final report read the same worst setup (-27.02 ps) as
+sign-off.

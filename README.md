@@ -123,7 +123,7 @@ is in this repository.
 | `make check-targets`, `check-targets-placed` | SLVT share, SRAM power, scan chains, routing layers and M6 bands, channels |
 | `make flat-timing` | Flat timing and core skew of both levels in OpenSTA, at SS and FF |
 | `make bank-final`, `make top-final` | The flow of each level to GDS, with every stage's database kept under `build/` |
-| `make top-eco` | The ECO stage on the routed top: the bank rows and hold mended by threshold-voltage swaps, which keep every wire, then slew, capacitance and hold repair with a route of the changed nets where misses remain; `TOP_ECO_SWAPS_ONLY=1` stops after the swaps |
+| `make top-eco` | The ECO stage on the routed top: the bank rows and hold mended by threshold-voltage swaps, which keep every wire (the default, `TOP_ECO_SWAPS_ONLY=1`); with `TOP_ECO_SWAPS_ONLY=0` it goes on to slew, capacitance and hold repair with a route of the changed nets, which has not yet routed to the end on a routed top (`vue-eco-trial`) |
 | `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing |
 | `make model` | The two Murphi models and their fault runs (outside CI, about 4 minutes) |
 

@@ -132,7 +132,7 @@ ECO stage (swaps only)                  1 bank trunk cell; 26 cells one step
 
 .. image:: vue-clock-sinks.png
 
-Sign-off of ``pv7eco`` (``signoff run signoff/vue.toml -D top=pv7eco``):
+Sign-off of ``pv7eco`` (``signoff run signoff/vue.toml -D top=pv7eco --out build/signoff-pv7full -j 5``):
 
 =========================  =============================  ===================================
 Item                       Trial F (pv5eco, timing only)  Trial G (pv7eco)
@@ -165,3 +165,18 @@ Both clock items and slew are closed. Three new misses:
 
 The flow's own final report read the same worst setup (-27.02 ps) as
 sign-off.
+
+The whole sign-off (``-j 5``, beside the next trial's route, 93 minutes, the
+DRC deck 5,580 s of it) ends::
+
+    SIGNOFF FAIL vue (not signed off): 26 passed; failed: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    fail cell_area_um2: 4541.5, recorded as 4185.5 (within 83.7)
+    fail pending/slew/*: nothing fails under the pending row vue:electrical:slew/*: remove the row
+
+``electrical`` fails only on the pending row, which belongs to the top of
+record (flow variant ``eco``) and stays while that top is the configured
+one; every slew and capacitance item passes. ``record`` compares the cell
+area with the recorded top: 8.5% more, mostly the 1,387 long-net buffers.
+DRC passes (258 rules on 242 windows), LVS, equivalence, gate-level
+simulation, mutants (93.3% and 95.0%), IR drop 1.29% VDD and 1.15% VSS
+(limit 2.5%), power 158.5 mW at TT on the workload run.

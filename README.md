@@ -34,18 +34,24 @@ instance at both corners and misses core skew at SS (116.6 ps, 91.5 ps at
 FF; `flat-eco`).
 
 The flow has since changed at the tree stage and after the global route
-(commits 0fc25c5 to d397064, `vue-cts-ports`). On this pass's placements
-the tree stage went from -116 ps of worst setup and -7,107 ps in all to
-+1.9 ps and 0, with hold at +5.7 ps, in the flow's own view (trial F: the
-drain port register fenced under its pins, a taller ingress fence, hold
-delays kept off shared input-port nets, shift paths out of the flow's setup
-repair), and its global route ends with no overflow. Routed (no router
-violation in 7 passes) and taken through the ECO stage's swaps, that top
-reads, in a sign-off of its timing alone (`--only timing`, partial): setup
--13.5 ps at SS on 30 endpoints (`upd3_valid` into update lane 3's port
-register; `drn_ready` now meets), hold -2.3 ps at FF on 3 endpoints, slew
-2 pins at 348.5 ps, and a new clock slew miss at TT (158 ps on 12 register
-clock pins against 60 ps) (`vue-route-s5`). It has not had a full sign-off. The RTL is frozen at commit add9b78 (see the plan, section
+(commits 0fc25c5 to 86937bd). Trial F (`vue-cts-ports`, `vue-route-s5`) routed
+with no overflow and no router violation; after the ECO stage's swaps a
+sign-off of its timing alone read setup -13.5 ps (`upd3_valid`; `drn_ready`
+now meets), hold -2.3 ps, slew on 2 pins and clock slew at TT on 12 register
+clock pins (158 ps against 60 ps), all from sinks far from their clock
+drivers. Trial G (commit 86937bd: far clock sinks moved to a near leaf or
+given a repeater, nets over 100 um split at the tree stage, 20 ps of setup
+in hand after the global route) routed with no router violation (detailed
+route 60 minutes), and its full sign-off (`-D top=pv7eco`, flow variant
+`pv7eco`) meets slew and clock slew and fails setup at SS (-27.0 ps on 16
+drain endpoints, `u_drain.low_bank[0]` to `u_drain.out_data[53]`), hold at
+FF (-5.37 ps on 5 scan endpoints into `u_link1`'s drain registers) and port
+skew (56.3 ps against 44.45 ps on 3 of `u_link1`'s drain registers, behind a
+clock gate that got a repeater) (`vue-clock-sinks`). DRC, LVS, equivalence,
+gate-level simulation, mutants and IR drop (1.29% VDD) pass on it. The top
+configured for sign-off (`signoff/vue.toml`, variant `eco`) stays the one
+of record until a whole `make signoff` replaces it.
+The RTL is frozen at commit add9b78 (see the plan, section
 RTL freeze). Each figure below names its run record in `runs/`.
 
 | Target | Specification | Measured | Run |
@@ -71,25 +77,23 @@ RTL freeze). Each figure below names its run record in `runs/`.
 
 ## Open
 
-- Setup on `drn_ready` into the 64-bit drain port register: -40.4 ps at
-  sign-off on the routed top (-90.2 ps in flat timing). Each budget counts
-  from the registers' mean clock arrival, and the 5% derates on a register
-  tree of about 450 ps take about 45 ps of it. At the tree stage of the
-  current flow the path reads +70.7 ps (trial F, `vue-cts-ports`); that top
-  is not yet routed.
-- The top's flow met overflow in its global route on this pass's
-  placements; the incremental routes after the repairs then ran over 35
-  minutes without an end, or failed with GRT-0116 (`vue-route-s5`). The
-  incremental routes now accept a few gcells over, which has not yet been
-  seen through a full route.
-- Core skew across both levels at SS, 116.6 ps against 100 ps: the rows now
-  agree within 11 ps at SS, but the top's own registers spread over 73 ps and
-  the banks stand 25 to 45 ps after their links (`flat-eco`).
-- Slew on 6 routed pins (up to 427 ps): two-pin runs on the spine's M3 whose
-  extracted capacitance ran 40% over the estimate. The flow now repairs
-  after the global route with 40% of the limit in hand, but no top has yet
-  been routed with it; the ECO stage's route of changed nets has not been
-  seen to converge (`vue-eco-trial`).
+- Top setup at SS: -40.4 ps on `drn_ready` into the drain port register on
+  the top of record (`vue-eco-swaps`); on trial G `drn_ready` meets and the
+  worst is -27.0 ps on the drain's path from `low_bank[0]` to
+  `out_data[53]`, which read +20 ps after the global route and lost most of
+  the difference on one 20-load net (`vue-clock-sinks`). The flow now keeps
+  40 ps of setup in hand after the global route; that flow is being routed.
+- Top hold at FF on trial G: -5.37 ps on 5 scan inputs of `u_link1`'s drain
+  registers, and port skew 56.3 ps against 44.45 ps on 3 of them: their
+  clock gate got a repeater of its own, 20 ps late. A clock gate with no
+  nearer net now keeps its driver.
+- Core skew across both levels at SS, 116.6 ps against 100 ps, on the top of
+  record: the rows agree within 11 ps at SS, but the top's own registers
+  spread over 73 ps and the banks stand 25 to 45 ps after their links
+  (`flat-eco`). Flat timing has not been run on trial F or G.
+- Slew on 6 routed pins (up to 427 ps) on the top of record. Trial G meets
+  slew and clock slew at every corner: nets over 100 um are split at the tree
+  stage and far clock sinks moved (`vue-clock-sinks`).
 - The flow times both corners in one session, where `at_mean_arrival` takes
   one reference register for both; on these tops that register stood about
   24 ps after the SS mean and 12 ps before the FF mean, so the flow reads the
@@ -116,7 +120,7 @@ is in this repository.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function, coverage and mutants at both levels, bank flow through placement with its checks and early sign-off, top synthesis and its early sign-off, the RTL checks, model self-test |
-| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; not yet run end to end; about 5.5 hours on 15 cores from this pass's stage times, with the bank's sign-off beside the top's flow) |
+| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; not yet run end to end; about 4.2 hours on 15 cores from the stage times of trial G and the last bank run: bank flow 65 min, top flow 110 min beside the bank's sign-off, top sign-off about 60 min, the checks after it about 15 min) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make rtl-checks` | Four-state simulation, latency and cache decision, each with its fault run |
 | `make check-scan-bank`, `check-scan-top` | Scan shift simulation of the routed netlists |

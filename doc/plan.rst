@@ -402,7 +402,10 @@ net behind the same clock gate instead.
 Before those steps, every register or clock gate more than 40 um from the
 buffer that drives it, or with more than 60 ps of clock slew at SS by the
 placement's estimate, moves to the nearest leaf net within 40 um whose
-arrival suits it, or gets a repeater of its own beside it. The tree
+arrival suits it. A register with no such net gets a repeater of its own
+beside it; a clock gate keeps its driver, since a repeater in front of
+``u_link1``'s drain gate put the registers behind it 56 ps after the mean,
+over the 44.45 ps port skew limit. The tree
 builder's sink clusters had left 19 clock pins 52 to 156 um from their
 driver, and at TT their clock slew reached 158 to 173 ps against the 60 ps
 limit once routed (run record ``vue-clock-sinks``). A clock gate moves up its

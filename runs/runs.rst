@@ -269,3 +269,13 @@ or DRC figure. Each row names its record in this folder.
      - 0 (router)
      - slew and clock slew met; port skew 56.3 ps on 3 registers
      - ``vue-clock-sinks.rst``
+   * - Top, trial H (clock gates keep their drivers, 40 ps setup margin after the global route)
+     - ``vue``
+     - global route (detailed route running)
+     - +41.2 (flow's view after the global route)
+     - 0
+     - +2.24 (estimate, tree stage)
+     - 0
+     - n/a
+     - 50 sinks moved, 2 repeated
+     - ``vue-clock-sinks.rst``

@@ -180,3 +180,29 @@ area with the recorded top: 8.5% more, mostly the 1,387 long-net buffers.
 DRC passes (258 rules on 242 windows), LVS, equivalence, gate-level
 simulation, mutants (93.3% and 95.0%), IR drop 1.29% VDD and 1.15% VSS
 (limit 2.5%), power 158.5 mW at TT on the workload run.
+
+Trial H
+-------
+
+The flow of the next commit: a clock gate that finds no nearer leaf keeps
+its driver (only registers get repeaters), and the setup repair after the
+global route keeps 40 ps in hand. Flow variant ``pv9``, on 10 threads beside
+trial G's sign-off.
+
+==========================  ============  ============
+Item                        Trial G       Trial H
+==========================  ============  ============
+Far sinks moved, repeated   50, 12        50, 2
+Register arrivals at SS     435 to 526    432 to 526
+Leaves over 20 ps late      4             3
+Worst setup, tree stage     +2.21 ps      +5.65 ps
+Worst hold, tree stage      +7.04 ps      +2.24 ps
+u_link1/drn_data[17] clock  +56 ps        +37.7 ps
+after the mean (estimate)   (routed)      (tree stage)
+Setup after the global      +20.06 ps     +41.2 ps
+route's repair              (62 ends)     (137 ends)
+==========================  ============  ============
+
+The setup repair after the global route took 507 s (365 s on trial G). Its
+detailed route reached 8,001, 784 and 429 violations in its first three
+passes; it was still routing when this record was written.

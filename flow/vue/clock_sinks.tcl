@@ -14,8 +14,9 @@
 # mean for a late sink (u_link4/bank_req_valid came 80 ps after the mean at
 # the end of its 151 um wire). Only leaf nets qualify: a sink on a net inside
 # the tree made the skew trim delay the branches below it (80 ps late on
-# u_link5's request registers). A sink with no such net gets a repeater of
-# its own beside it, so that the long wire ends on the repeater's input. The
+# u_link5's request registers). A register with no such net gets a repeater
+# of its own beside it, so that the long wire ends on the repeater's input;
+# a clock gate with none stays. The
 # skew trim after this balances what moved.
 
 # Clock and arrival at SS of a clock pin, or nothing where no clock arrives
@@ -100,6 +101,14 @@ proc vue_clock_sinks {} {
           set best_distance $distance
         }
       }
+      # A clock gate with no such net stays where it is: a repeater put
+      # u_link1's drain gate 20 ps later, and the registers behind it 56 ps
+      # after the mean, over the 44.45 ps port skew limit, with hold misses
+      # into their scan inputs. On trial F the gates' own pins, 52 to 82 um
+      # from their drivers, read 64 to 81 ps at TT by the flow's extraction
+      # and were not among sign-off's 12 pins over.
+      set is_gate [string match ICG* [[$inst getMaster] getName]]
+      if {$best eq "" && $is_gate} continue
       $pin disconnect
       if {$best ne ""} {
         $pin connect $best

@@ -38,9 +38,11 @@ set ::env(HOLD_SLACK_MARGIN) 15
 # On trial F's routed top the update lanes' port registers lost 19 ps of
 # setup between the global route (+3.5 ps, so not repaired) and the
 # extracted route (-15.3 ps in the flow's view): the 64-load enable net of
-# lane 3's port register reached its far loads with 164 ps of slew. The
-# setup repair after the global route keeps 20 ps in hand.
-set ::env(SETUP_SLACK_MARGIN) 20
+# lane 3's port register reached its far loads with 164 ps of slew. On
+# trial G, repaired to +20 ps, the drain's path from low_bank[0] to
+# out_data[53] lost 47 ps, most of it on place9216's 20-load net (130 ps).
+# The setup repair after the global route keeps 40 ps in hand.
+set ::env(SETUP_SLACK_MARGIN) 40
 
 # Incremental routes
 # The flow's incremental routes after its repairs stop on any overflow that

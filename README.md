@@ -82,11 +82,13 @@ RTL freeze). Each figure below names its run record in `runs/`.
   worst is -27.0 ps on the drain's path from `low_bank[0]` to
   `out_data[53]`, which read +20 ps after the global route and lost most of
   the difference on one 20-load net (`vue-clock-sinks`). The flow now keeps
-  40 ps of setup in hand after the global route; that flow is being routed.
+  40 ps of setup in hand after the global route (trial H, +41.2 ps in the
+  flow's view after it); trial H has not been routed to the end.
 - Top hold at FF on trial G: -5.37 ps on 5 scan inputs of `u_link1`'s drain
   registers, and port skew 56.3 ps against 44.45 ps on 3 of them: their
   clock gate got a repeater of its own, 20 ps late. A clock gate with no
-  nearer net now keeps its driver.
+  nearer net now keeps its driver (trial H: +37.7 ps after the mean at the
+  tree stage).
 - Core skew across both levels at SS, 116.6 ps against 100 ps, on the top of
   record: the rows agree within 11 ps at SS, but the top's own registers
   spread over 73 ps and the banks stand 25 to 45 ps after their links

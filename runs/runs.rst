@@ -269,13 +269,13 @@ or DRC figure. Each row names its record in this folder.
      - 0 (router)
      - slew and clock slew met; port skew 56.3 ps on 3 registers
      - ``vue-clock-sinks.rst``
-   * - Top, trial H (clock gates keep their drivers, 40 ps setup margin after the global route)
+   * - Top routed, trial H (clock gates keep their drivers, 40 ps setup margin after the global route; variants pv9, pv9eco)
      - ``vue``
-     - global route (detailed route running)
-     - +41.2 (flow's view after the global route)
+     - GDS, partial sign-off (timing only)
+     - -8.52 (u_drain.low_bank[0] to out_data[59])
+     - -13.9
+     - -9.65 (7 scan endpoints into u_link1)
      - 0
-     - +2.24 (estimate, tree stage)
-     - 0
-     - n/a
-     - 50 sinks moved, 2 repeated
+     - 0 (router)
+     - slew and clock slew met; port skew 44.47 ps at TT, 45.87 ps at FF on 1 register
      - ``vue-clock-sinks.rst``

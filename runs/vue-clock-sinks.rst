@@ -203,6 +203,39 @@ Setup after the global      +20.06 ps     +41.2 ps
 route's repair              (62 ends)     (137 ends)
 ==========================  ============  ============
 
-The setup repair after the global route took 507 s (365 s on trial G). Its
-detailed route reached 8,001, 784 and 429 violations in its first three
-passes; it was still routing when this record was written.
+The setup repair after the global route took 507 s (365 s on trial G).
+Stage times on 10 threads, beside trial G's sign-off: tree stage 6 min 5 s,
+global route stage 17 min 10 s (no overflow), detailed route 1 h 6 min
+(8,001, 784, 429, 11, 0 violations in 5 passes), finish 5 min 37 s. The ECO
+stage swapped 4 bank trunk cells and 26 cells for hold (17 endpoints at
+-21.85 ps before, in its view).
+
+Sign-off of its timing alone (``signoff run signoff/vue.toml -D top=pv9eco
+--only timing --out build/signoff-pv9 -j 8``, partial)::
+
+    SIGNOFF FAIL vue (not signed off): 5 passed; failed: slack, clocks, electrical; not run: lock, design, ...
+
+=========================  ===================================  =====================================
+Item                       Trial G (pv7eco)                     Trial H (pv9eco, timing only)
+=========================  ===================================  =====================================
+Setup at SS                -27.0 ps, 16 endpoints (-156.6)      -8.52 ps, 2 endpoints (-13.9 in all),
+                                                                u_drain.low_bank[0] to out_data[59]
+Hold at FF, both modes     -5.37 ps, 5 endpoints (-13.2)        -9.65 ps, 7 endpoints (-34.9 in all),
+                                                                u_ingress1.u_port.skid_data[26] to
+                                                                u_link1/drn_data[48]/SI
+Slew, clock slew at TT     none over                            none over (worst clock pin 46.5 ps)
+Port skew                  56.3 ps at SS, 3 registers           43.1 ps at SS (pass); 44.47 ps at TT
+                                                                and 45.87 ps at FF on
+                                                                u_link1/drn_data[17] (limit 44.45)
+=========================  ===================================  =====================================
+
+``electrical`` fails only on the pending row of the top of record, as on
+trial G. What remains sits on ``u_link1``'s drain registers, behind the
+link's gated drain clock, which come 43 to 46 ps after the registers' mean:
+their port skew, and the hold of the scan hops into them from the ingress
+skid registers. Trial F had them 38.7 ps after the mean at the tree stage,
+where the gate's pin, 75 um from its driver, was left as it is now. The
+next step is the gate itself: a driver for u_link1's drain gate earlier by
+about 15 ps (an earlier leaf of the ungated tree near it, or the clock gate
+step allowed to move it up its branch by part of a stage), judged at the
+tree stage with the gated registers' offset from the mean at all corners.

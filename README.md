@@ -50,7 +50,14 @@ skew (56.3 ps against 44.45 ps on 3 of `u_link1`'s drain registers, behind a
 clock gate that got a repeater) (`vue-clock-sinks`). DRC, LVS, equivalence,
 gate-level simulation, mutants and IR drop (1.29% VDD) pass on it. The top
 configured for sign-off (`signoff/vue.toml`, variant `eco`) stays the one
-of record until a whole `make signoff` replaces it.
+of record until a whole `make signoff` replaces it. Trial H (commit 27241c8:
+clock gates keep their drivers, 40 ps of setup in hand after the global
+route) routed with no router violation, and a sign-off of its timing alone
+(`-D top=pv9eco --only timing`, partial) reads setup -8.52 ps on 2 drain
+endpoints, hold -9.65 ps on 7 scan inputs of `u_link1`'s drain registers,
+slew and clock slew met, and port skew 43.1 ps at SS (pass), 44.47 ps at TT
+and 45.87 ps at FF on one of those registers against 44.45 ps
+(`vue-clock-sinks`).
 The RTL is frozen at commit add9b78 (see the plan, section
 RTL freeze). Each figure below names its run record in `runs/`.
 
@@ -82,13 +89,14 @@ RTL freeze). Each figure below names its run record in `runs/`.
   worst is -27.0 ps on the drain's path from `low_bank[0]` to
   `out_data[53]`, which read +20 ps after the global route and lost most of
   the difference on one 20-load net (`vue-clock-sinks`). The flow now keeps
-  40 ps of setup in hand after the global route (trial H, +41.2 ps in the
-  flow's view after it); trial H has not been routed to the end.
+  40 ps of setup in hand after the global route: trial H reads -8.52 ps on 2
+  endpoints (timing alone, partial).
 - Top hold at FF on trial G: -5.37 ps on 5 scan inputs of `u_link1`'s drain
   registers, and port skew 56.3 ps against 44.45 ps on 3 of them: their
   clock gate got a repeater of its own, 20 ps late. A clock gate with no
-  nearer net now keeps its driver (trial H: +37.7 ps after the mean at the
-  tree stage).
+  nearer net now keeps its driver; on trial H those registers still come
+  43 to 46 ps after the mean (port skew 44.47 ps at TT and 45.87 ps at FF
+  against 44.45 ps) and hold misses by -9.65 ps on 7 scan inputs into them.
 - Core skew across both levels at SS, 116.6 ps against 100 ps, on the top of
   record: the rows agree within 11 ps at SS, but the top's own registers
   spread over 73 ps and the banks stand 25 to 45 ps after their links

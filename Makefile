@@ -31,16 +31,18 @@ ci:
 # flow, which needs only the bank's views, and the top's sign-off, which reads
 # the bank's verdict, follows both. The checks after it run side by side.
 # Every step runs, and the target fails at the end if any of them did. signoff
-# itself exits 0 on OPEN, when each miss stands in signoff/pending.
+# itself exits 0 on OPEN, when each miss stands in signoff/pending. The run of
+# record takes SIGNOFF_FLAGS=--record, which writes runs/signoff.csv.
 SIGNOFF_LOGS = build/signoff-logs
+SIGNOFF_FLAGS ?=
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory bank-final bank-views NUM_CORES=14 || status=1; \
-	$(SIGNOFF) run signoff/vue_bank.toml -j 3 > $(SIGNOFF_LOGS)/vue_bank.log 2>&1 & bank=$$!; \
+	$(SIGNOFF) run signoff/vue_bank.toml -j 3 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vue_bank.log 2>&1 & bank=$$!; \
 	$(MAKE) --no-print-directory top-final top-eco NUM_CORES=12 || status=1; \
 	wait $$bank || status=1; \
 	tail -1 $(SIGNOFF_LOGS)/vue_bank.log; \
-	$(SIGNOFF) run signoff/vue.toml -j 14 > $(SIGNOFF_LOGS)/vue.log 2>&1 || status=1; \
+	$(SIGNOFF) run signoff/vue.toml -j 14 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vue.log 2>&1 || status=1; \
 	tail -1 $(SIGNOFF_LOGS)/vue.log; \
 	$(MAKE) --no-print-directory -k -j 5 flat-timing check-scan-bank check-scan-top check-targets rtl-checks \
 	  FLAT_THREADS=4 || status=1; \

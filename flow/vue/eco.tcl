@@ -1,4 +1,4 @@
-# vue ECO on the routed top: slew, capacitance and hold repair, then an incremental route
+# vue ECO on the routed top: threshold-voltage swaps for clock skew, setup and hold, then slew, capacitance and hold repair with an incremental route
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_start [clock seconds]
@@ -62,6 +62,9 @@ proc eco_figures {stage} {
 set before [eco_figures before]
 
 # Hold by threshold-voltage swaps
+# The swaps for setup and hold aim 3 ps past zero, so that a rebuild whose
+# extraction differs a little still meets both.
+set vt_margin 3
 # A cell swapped for its twin of another threshold voltage keeps its outline
 # and pins, so the routed wires stand as they are. Hold misses at FF are
 # first mended this way alone: on each missing endpoint's worst path, from
@@ -83,8 +86,8 @@ proc vt_twin {master} {
 # Registers, clock gates, latches and the banks end the walk back. A swap
 # retimes the design and ends every path object, so each endpoint's worst
 # path is found again and read into names before any swap on it.
-proc vt_path_pins {endpoint} {
-  set ends [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 1]
+proc vt_path_pins {endpoint {delay min}} {
+  set ends [find_timing_paths -to [get_pins $endpoint] -path_delay $delay -group_path_count 1]
   if {![llength $ends]} {
     return {}
   }
@@ -95,13 +98,14 @@ proc vt_hold_swaps {} {
   set swaps {}
   for {set round 1} {$round <= 8} {incr round} {
     set endpoints [lmap end [find_timing_paths -path_delay min -group_path_count 500 \
-      -endpoint_path_count 1 -slack_max 0] {get_full_name [[$end path] pin]}]
+      -endpoint_path_count 1 -slack_max $::vt_margin] {get_full_name [[$end path] pin]}]
     if {![llength $endpoints]} break
     set before [llength $swaps]
     foreach endpoint $endpoints {
       set tried {}
+      set launcher ""
       foreach name [vt_path_pins $endpoint] {
-        if {[get_property [get_pins $endpoint] slack_min] >= 0} break
+        if {[get_property [get_pins $endpoint] slack_min] >= $::vt_margin} break
         set pin [get_pins $name]
         set inst [$pin instance]
         if {$inst eq "NULL"} break
@@ -117,11 +121,154 @@ proc vt_hold_swaps {} {
         set inst_name [get_full_name $inst]
         if {[dict exists $tried $inst_name]} continue
         dict set tried $inst_name 1
+        if {$launch} {
+          set launcher $inst_name
+        }
         set twin [vt_twin $cell]
         if {$twin eq "" || [get_property $pin slack_max] < 40} continue
         set hold [get_property [get_pins $endpoint] slack_min]
         replace_cell $inst_name $twin
         if {[get_property [get_pins $name] slack_max] < 10 || [get_property [get_pins $endpoint] slack_min] <= $hold} {
+          replace_cell $inst_name $cell
+        } else {
+          lappend swaps [list $inst_name $cell $twin]
+        }
+        if {$launch} break
+      }
+      if {$launcher ne "" && [get_property [get_pins $endpoint] slack_min] < $::vt_margin} {
+        lappend swaps {*}[vt_launch_clock_swaps $endpoint $launcher]
+      }
+    }
+    if {[llength $swaps] == $before} break
+  }
+  return $swaps
+}
+
+# Where the data path has no cell left to swap, the launching register's
+# clock goes later: its clock cells go a step slower, from the register up,
+# while every register below a cell comes before the mean at SS and FF and
+# keeps 40 ps of setup on its outputs and 10 ps of hold on its data inputs.
+proc vt_cone_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+        lappend found [string map {\\ {}} [$inst getName]]
+      } elseif {[regexp {^(BUF|HB|ICG)} $master]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend nets [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc vt_register_keeps {name offsets} {
+  if {![dict exists $offsets $name/CLK]} {
+    return 0
+  }
+  foreach offset [dict get $offsets $name/CLK] {
+    if {$offset >= 0} {
+      return 0
+    }
+  }
+  foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == output"] {
+    if {[get_property $pin slack_max] < 40} {
+      return 0
+    }
+  }
+  foreach term {D SI} {
+    set pin [get_pins -quiet $name/$term]
+    if {[llength $pin] && [get_property $pin slack_min] < 10} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc vt_launch_clock_swaps {endpoint register} {
+  set swaps {}
+  set offsets [vue_register_offsets]
+  set net [[[sta::sta_to_db_inst [get_cells $register]] findITerm CLK] getNet]
+  while {$net ne "NULL" && [get_property [get_pins $endpoint] slack_min] < $::vt_margin} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set cell [$driver getInst]
+    if {![regexp {^(BUF|HB|ICG)} [[$cell getMaster] getName]]} break
+    foreach name [vt_cone_registers $net] {
+      if {![vt_register_keeps $name $offsets]} {
+        return $swaps
+      }
+    }
+    set twin [row_twin $cell 0]
+    if {$twin ne "NULL"} {
+      set hold [get_property [get_pins $endpoint] slack_min]
+      set master [$cell getMaster]
+      $cell swapMaster $twin
+      if {[get_property [get_pins $endpoint] slack_min] <= $hold} {
+        $cell swapMaster $master
+      } else {
+        lappend swaps [list [$cell getName] [$master getName] [$twin getName]]
+      }
+    }
+    set net [[vue_clock_input $cell] getNet]
+  }
+  return $swaps
+}
+
+# Setup by threshold-voltage swaps
+# The same walk on each missing endpoint's worst path at SS, a step faster
+# (RVT to LVT to SLVT) where the hold slack through the cell stays at 10 ps
+# or more. A swap that leaves the endpoint no better is undone.
+proc vt_faster_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+  if {![llength [get_lib_cells -quiet */$name]]} {
+    return ""
+  }
+  return $name
+}
+
+proc vt_setup_swaps {} {
+  set swaps {}
+  for {set round 1} {$round <= 8} {incr round} {
+    set endpoints [lmap end [find_timing_paths -path_delay max -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $::vt_margin] {get_full_name [[$end path] pin]}]
+    if {![llength $endpoints]} break
+    set before [llength $swaps]
+    foreach endpoint $endpoints {
+      set tried {}
+      foreach name [vt_path_pins $endpoint max] {
+        if {[get_property [get_pins $endpoint] slack_max] >= $::vt_margin} break
+        set pin [get_pins $name]
+        set inst [$pin instance]
+        if {$inst eq "NULL"} break
+        set cell [get_property $inst ref_name]
+        set launch 0
+        if {![string match *_ASAP7_75t_* $cell] || [regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $cell]} {
+          if {$name eq $endpoint} continue
+          if {![regexp {^(DFF|SDF)} $cell] || [get_property $pin direction] ne "output"} break
+          set launch 1
+        }
+        if {[get_property $pin direction] ne "output"} continue
+        set inst_name [get_full_name $inst]
+        if {[dict exists $tried $inst_name]} continue
+        dict set tried $inst_name 1
+        set twin [vt_faster_twin $cell]
+        if {$twin eq ""} continue
+        set setup [get_property [get_pins $endpoint] slack_max]
+        replace_cell $inst_name $twin
+        if {[get_property [get_pins $name] slack_min] < 10 || [get_property [get_pins $endpoint] slack_max] <= $setup} {
           replace_cell $inst_name $cell
         } else {
           lappend swaps [list $inst_name $cell $twin]
@@ -134,11 +281,114 @@ proc vt_hold_swaps {} {
   return $swaps
 }
 
+# Late clock branches
+# On the routed top of trial H, u_link1's drain registers came 43 to 46 ps
+# after the registers' mean, over the port skew limit of 44.45 ps at TT and
+# FF, with hold misses into their scan inputs: the gate's clock runs 193 um
+# on M5 from its tree leaf, with 140 ps of slew at SS. The two registers that
+# the far-sink step gave a repeater came 53 and 73 ps after the mean at SS,
+# since the skew trim read the long wire to each repeater as short and put a
+# delay buffer in front of it, and they set the top's register spread at
+# 102.9 ps, over the 100 ps core skew limit. A clock cell whose registers
+# all come after the mean at SS and FF, and some of them more than 35 ps
+# after it, goes a step faster.
+proc vue_register_offsets {} {
+  set latencies [dict get [::clock_arrival::latencies] clk]
+  set offsets {}
+  foreach corner {slow fast} {
+    set all {}
+    dict for {pin corners} $latencies {
+      if {[string match */CLK [sta::get_full_name $pin]]} {
+        lappend all [dict get $corners $corner]
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    dict for {pin corners} $latencies {
+      set name [sta::get_full_name $pin]
+      if {[string match */CLK $name]} {
+        dict lappend offsets $name [expr {[dict get $corners $corner] - $mean}]
+      }
+    }
+  }
+  return $offsets
+}
+
+proc vue_clock_input {inst} {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    return [$inst findITerm CLK]
+  }
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal]} {
+      return $pin
+    }
+  }
+  return NULL
+}
+
+proc vue_late_clock_swaps {} {
+  set block [ord::get_db_block]
+  set offsets [vue_register_offsets]
+  set earliest {}
+  set latest {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]/CLK
+    if {![dict exists $offsets $name]} continue
+    set low [tcl::mathfunc::min {*}[dict get $offsets $name]]
+    set high [tcl::mathfunc::max {*}[dict get $offsets $name]]
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {![regexp {^(BUF|HB|ICG)} [[$cell getMaster] getName]]} break
+      set cell_name [$cell getName]
+      dict set cells $cell_name $cell
+      if {![dict exists $earliest $cell_name] || $low < [dict get $earliest $cell_name]} {
+        dict set earliest $cell_name $low
+      }
+      if {![dict exists $latest $cell_name] || $high > [dict get $latest $cell_name]} {
+        dict set latest $cell_name $high
+      }
+      set input [vue_clock_input $cell]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  set swaps {}
+  dict for {cell_name inst} $cells {
+    if {[dict get $earliest $cell_name] <= 0 || [dict get $latest $cell_name] <= 35e-12} continue
+    set twin [row_twin $inst 1]
+    if {$twin eq "NULL"} continue
+    lappend swaps [list $cell_name [[$inst getMaster] getName] [$twin getName] \
+      [format %.1f [expr {[dict get $latest $cell_name] * 1e12}]]]
+    $inst swapMaster $twin
+  }
+  return $swaps
+}
+
+proc vue_register_spread {} {
+  set spread {}
+  foreach index {0 1} {
+    set values [lmap entry [dict values [vue_register_offsets]] {lindex $entry $index}]
+    lappend spread [format %.1f [expr {([tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]) * 1e12}]]
+  }
+  return $spread
+}
+
 # Bank rows on the extracted layout, by threshold-voltage swaps of their own
 # trunk cells (row_balance.tcl), before hold, which the rows' clocks move.
 source [file join [file dirname [info script]] row_balance.tcl]
+set spread_before [vue_register_spread]
+set clock_swaps [vue_late_clock_swaps]
+set spread_after [vue_register_spread]
+utl::info FLW 982 "ECO: [llength $clock_swaps] clock cells swapped faster; register spread at SS and FF $spread_after ps ($spread_before before)."
 set row_swaps [vue_row_balance 0]
 
+set setup_swaps [vt_setup_swaps]
+utl::info FLW 983 "ECO: [llength $setup_swaps] cells swapped to a faster threshold voltage for setup."
 set vt_swaps [vt_hold_swaps]
 utl::info FLW 966 "ECO: [llength $vt_swaps] cells swapped to a slower threshold voltage for hold."
 set before_swaps $before
@@ -159,7 +409,17 @@ if {$misses == 0 || $swaps_only} {
   file copy -force $source_dir/6_final.spef $::env(RESULTS_DIR)/6_1_fill.spef
   set summary [open $::env(REPORTS_DIR)/6_eco_summary.rpt w]
   puts $summary "ECO of $source_dir/6_final.odb\n"
+  puts $summary "Register spread at SS and FF: $spread_before ps before the clock swaps, $spread_after after"
+  puts $summary "[llength $clock_swaps] clock cells swapped faster (cell, from, to, latest register's lateness in ps):"
+  foreach swap $clock_swaps {
+    puts $summary "  $swap"
+  }
   puts $summary "Bank row trunk cells swapped: $row_swaps"
+  puts $summary "Setup at SS before the swaps: [dict get $before_swaps setup]"
+  puts $summary "[llength $setup_swaps] cells swapped to a faster threshold voltage for setup:"
+  foreach swap $setup_swaps {
+    puts $summary "  $swap"
+  }
   if {[llength $vt_swaps]} {
     puts $summary "Before the swaps: [dict get $before_swaps hold] (hold at FF)"
     puts $summary "[llength $vt_swaps] cells swapped to a slower threshold voltage for hold:"
@@ -371,7 +631,9 @@ foreach {check label unit} {
   puts $summary [format "%-32s %-40s %s" {*}$row]
 }
 puts $summary ""
+puts $summary "Register spread at SS and FF: $spread_before ps before the clock swaps, $spread_after after; [llength $clock_swaps] clock cells swapped faster"
 puts $summary "Bank row trunk cells swapped: $row_swaps"
+puts $summary "Setup at SS before the swaps: [dict get $before_swaps setup]; [llength $setup_swaps] cells swapped faster"
 puts $summary "Hold at FF before the threshold-voltage swaps: [dict get $before_swaps hold]; [llength $vt_swaps] cells swapped"
 puts $summary "Cells added: $design_cells by the design repair, $hold_cells for hold; $resized resized"
 puts $summary "Routed nets whose wires were removed: $changed_nets"

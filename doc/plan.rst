@@ -411,6 +411,15 @@ driver, and at TT their clock slew reached 158 to 173 ps against the 60 ps
 limit once routed (run record ``vue-clock-sinks``). A clock gate moves up its
 branch only as far as a driver within 40 um.
 
+The routed clock is read once more in the ECO stage. The placement's
+estimate reads long clock wires as short: 118 um of M5 in front of
+``u_link1``'s drain gate took 45.9 ps at SS once extracted, where the whole
+stage had been estimated at 56.6 ps. A clock cell whose registers all come
+after the mean at SS and FF, and some of them more than 35 ps after it,
+therefore goes a step faster in threshold voltage, which keeps its outline
+and its wires. On trial H that was 21 cells, and the top's register spread
+at SS went from 102.9 to 78.6 ps (run record ``vue-eco-clock``).
+
 The eight bank clock pins are not on that tree. A trunk of our own runs from
 the clock port to the middle of the spine and from there north and south to a
 driver for each row of two banks, with a buffer at least every 100 um. Each

@@ -279,3 +279,13 @@ or DRC figure. Each row names its record in this folder.
      - 0 (router)
      - slew and clock slew met; port skew 44.47 ps at TT, 45.87 ps at FF on 1 register
      - ``vue-clock-sinks.rst``
+   * - Top routed, trial H, through the ECO stage of commit 21ce573 (late clock branches, setup and launch-clock swaps; variants pv9eco2 to pv9eco5)
+     - ``vue``
+     - GDS, partial sign-off (timing only), flat timing
+     - +3.28 (u_drain.low_bank[0] to out_data[45])
+     - 0
+     - +0.008 (u_crossbar.send_index[65] to u_link1/drn_data[24]/SI)
+     - 0
+     - 0 (router)
+     - port skew 38.3 ps at FF; flat core skew 92.31 ps at SS, 87.26 ps at FF
+     - ``vue-eco-clock.rst``

@@ -1,7 +1,7 @@
 Top ECO: clock, setup and hold by threshold-voltage swaps
 =========================================================
 
-Trial H's routed top (flow variant ``pv9``, flow commit 27241c8) missed
+Trial H's routed top (flow variant ``pv9``, flow commit 27241c8; picture ``vue-eco-clock.png``) missed
 sign-off's timing by a few picoseconds in four places (``vue-clock-sinks``):
 setup -8.52 ps on two drain endpoints, hold -9.65 ps at FF on seven scan
 inputs of ``u_link1``'s drain registers, port skew 44.47 ps at TT and
@@ -75,17 +75,30 @@ Item                        pv9eco          pv9eco2         pv9eco3         pv9e
 ==========================  ==============  ==============  ==============  ==============  ==============
 ECO steps                   rows, hold      + gate subtree  + late          + launch        + 3 ps aim
                                             faster, setup   branches rule   clock slower
-Setup at SS                 -8.52 ps (2)    met             met             +1.69 ps        PV5SETUP
-Hold at FF, both modes      -9.65 ps (7)    -4.02 ps (4)    -1.31 ps (1)    +0.008 ps       PV5HOLD
-Port skew, worst corner     45.87 ps (FF)   met             met             met             PV5SKEW
-Flat core skew SS / FF      102.89 / 87.26  not run         not run         92.31 / 87.26   PV5FLAT
-Flat bank port paths        met             not run         not run         met             PV5PORTS
+Setup at SS                 -8.52 ps (2)    met             met             +1.69 ps        +3.28 ps
+Hold at FF, both modes      -9.65 ps (7)    -4.02 ps (4)    -1.31 ps (1)    +0.008 ps       +0.008 ps
+Port skew, worst corner     45.87 ps (FF)   met             met             met             met, 38.34 ps
+Flat core skew SS / FF      102.89 / 87.26  not run         not run         92.31 / 87.26   92.31 / 87.26
+Flat bank port paths        met             not run         not run         met             met
 ==========================  ==============  ==============  ==============  ==============  ==============
+
+``pv9eco5`` is the ECO stage of commit 21ce573. Its worst hold endpoint,
+``u_crossbar.send_index[65]`` to ``u_link1/drn_data[24]/SI`` at +0.008 ps,
+stays short of the 3 ps aim: the swaps on its data path ran out, and the
+launch-side step found no clock cell that met its conditions. The
+flat run's worst setup at SS is +1.74 ps and its worst hold at FF +0.01 ps.
+
+.. code-block:: text
+
+   figures: period_ns=0.889 setup_slack_ns=0.003275 hold_slack_ns=8e-06 timed_endpoints=22552
+   pass port_skew/func/FF/clk 0.038337 ns (at most 0.04445), u_link1/drn_data[17]$_DFF_P_/CLK at 0.3406, mean 0.3022
+   Core skew over 30225 registers of both levels: 92.31 ps, from u_drain_output.g_entry[0].data[29]$_DFF_P_/CLK
+   (416.84) to u_bank0/u_ports.drain_address[5]$_DFF_P_/CLK (509.15)
 
 The items that fail besides these in each of the runs are the two pending
 rows of the top of record (variant ``eco``), which nothing here fails.
 
 Not checked here: the layout checks, equivalence, gate-level simulation,
-power and IR drop of these variants, which change only cell masters of a
-database whose full sign-off (trial G's, in the same flow) passed them. The
+power and IR drop of these variants. They change only cell masters, and
+the full sign-off of trial G, one flow commit earlier, passed those checks. The
 whole ``make signoff`` from a clean checkout is the run that judges them.

@@ -289,3 +289,23 @@ or DRC figure. Each row names its record in this folder.
      - 0 (router)
      - port skew 38.3 ps at FF; flat core skew 92.31 ps at SS, 87.26 ps at FF
      - ``vue-eco-clock.rst``
+   * - Release sign-off: ``make signoff`` from a clean checkout of commit 1e4b6b8 (163 min), then ``make handoff`` (2 min)
+     - ``vue_bank``
+     - GDS, full sign-off (SIGNOFF PASS, 28 passed)
+     - +8.98 (u_rmw.forward_s3 to u_rmw.s3_data[11])
+     - 0
+     - +0.47 (u_ports.init_value[10] to u_sram3.u_macro/wd_in[10])
+     - 0
+     - 0
+     - die 74.736 x 149.04 um; IR 0.39% VDD, 0.40% VSS
+     - ``signoff-release.rst``
+   * - Release sign-off: ``make signoff`` from a clean checkout of commit 1e4b6b8, ECO stage included
+     - ``vue``
+     - GDS, full sign-off (SIGNOFF PASS, 29 passed), flat timing, scan shift, target checks
+     - +3.28 (u_drain.low_bank[0] to u_drain.out_data[45])
+     - 0
+     - +0.008 (u_crossbar.send_index[65] to u_link1/drn_data[24]/SI)
+     - 0
+     - 0
+     - die 179.496 x 664.2 um; port skew 38.3 ps at FF; flat core skew 92.31 ps at SS; IR 1.29% VDD, 1.15% VSS
+     - ``signoff-release.rst``

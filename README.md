@@ -10,69 +10,60 @@ a flush the window streams out in vertex order. The design is built in ASAP7
 at 1.125 GHz (889 ps at SS) as a top level `vue` and a bank partition
 `vue_bank` that is hardened once and placed eight times.
 
-![Routed top level with its eight banks, trial H after the ECO stage](runs/vue-eco-clock.png)
+![Routed top level with its eight banks, release sign-off run](runs/signoff-release-vue.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
-(`doc/interface.rst`), the plan review (`doc/design_review.rst`) and the
-protocol models (`doc/models.rst`).
+(`doc/interface.rst`), the plan review (`doc/design_review.rst`), the
+integration notes (`doc/integration.rst`) and the protocol models
+(`doc/models.rst`).
 
 ## Status
 
-The bank is signed off: `signoff run signoff/vue_bank.toml` gives SIGNOFF
-PASS on its flow at commit c7863b9, with the bank constraint set at its
-second and last revision (`vue_bank-signoff`). The top is not yet signed off.
+Both levels are signed off. `make signoff` from a clean checkout of commit
+1e4b6b8 (flows unchanged since commit 21ce573) took 163 minutes on this
+15-core machine and gave SIGNOFF PASS for `vue_bank` (28 passed) and for
+`vue` (29 passed); flat timing of both levels met setup and hold on every
+bank port path of every instance at SS and FF with core skew 92.31 ps at
+SS, and every project check passed: scan shift on both routed netlists,
+four-state, latency, cache decision, SLVT share, SRAM power, floorplan and
+layer checks (`signoff-release`). `make handoff` then built the hand-off
+views of both levels in 2 minutes. `signoff/pending` is empty.
 
-The top's flow went through trials F to H on one placement (`vue-cts-ports`,
-`vue-route-s5`, `vue-clock-sinks`). Trial H (flow commit 27241c8) routed with
-no router violation and, with the ECO stage of commit 21ce573, meets every
-timing item in a sign-off of its timing alone (`-D top=pv9eco5 --only
-timing`, partial): setup at SS +3.28 ps, hold at FF +0.008 ps in both modes,
-port skew 38.3 ps against 44.45 ps, slew and clock slew. Flat timing on it,
-with the signed-off bank, meets setup and hold on every bank port path at
-SS and FF, and core skew is 92.31 ps at SS and 87.26 ps at FF
-(`vue-eco-clock`). The ECO stage mends the last misses by threshold-voltage
-swaps alone, so no wire moves: late clock branches a step faster (21 cells),
-3 or 4 cells on the drain's setup path a step faster, and hold cells and one
-launching clock leaf a step slower. The layout checks, equivalence,
-gate-level simulation, power and IR drop of that database have not been run;
-trial G's full sign-off, one flow commit earlier, passed them.
-
-A `make signoff` from a clean checkout of commit 21ce573 is the run that
-signs both levels off. Until it has run, the figures of the top below are
-those of the runs named beside them.
-The RTL is frozen at commit add9b78 (see the plan, section
-RTL freeze). Each figure below names its run record in `runs/`.
+Every figure below comes from that run (`signoff-release`, commit 1e4b6b8)
+unless another run is named. The RTL is frozen at commit add9b78 (see the
+plan, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +9.0 ps; top +3.28 ps (timing only, trial H with the ECO stage) | `vue_bank-signoff`, `vue-eco-clock` |
-| Hold | met at FF | bank +0.5 ps in both modes; top +0.008 ps at FF in both modes (timing only) | `vue_bank-signoff`, `vue-eco-clock` |
-| Port skew | within 5% of the period (44.45 ps) of the mean | top 38.3 ps at FF (timing only) | `vue-eco-clock` |
+| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +8.98 ps; top +3.28 ps | `signoff-release` |
+| Hold | met at FF | bank +0.47 ps in both modes; top +0.008 ps at FF in both modes | `signoff-release` |
+| Port skew | within 5% of the period (44.45 ps) of the mean | bank 28.5 ps, top 38.3 ps, both at FF | `signoff-release` |
 | Sustained throughput | at least 3.0 updates per cycle | 3.254 (`FIGURE updates_per_cycle`, workload run) | sign-off bench |
 | Peak throughput | 4 updates per cycle | 4 per cycle for 500 cycles (peak run) | `make bench` |
 | Latency, port register to queue write | at most 7 cycles | 6 cycles on every port and bank | `make check-latency` |
 | Cache decision | one cycle | 222 of 222 back-to-back repeats merged | `make check-cache-decision` |
-| Size | about 186,000 cells, 32 SRAMs | 208,354 routed cells over the top and eight banks (taps and fill aside), 32 SRAMs | `make check-targets` on `vue-rebuild` |
-| Bank utilization | 52% at the start, about 2:1 | 51.9% at floorplan, 74.736 x 149.04 um | `vue_bank-signoff` |
-| Channels between partitions | at most 12 um | 4.32 to 6.48 um | `make check-targets` on `vue-rebuild` |
-| SLVT share | at most 32% | 10.6% over both levels, routed (22,149 of 208,354 cells) | `make check-targets` on `vue-rebuild` |
-| Scan chains | at most 500 flops | bank 7 x 449, top 12 x 423 or 424 and 1 x 84; shift simulation passes on both routed netlists | `vue_bank-signoff`, `vue-rebuild` |
-| Core skew | at most 100 ps | 92.31 ps at SS, 87.26 ps at FF over 30,225 registers of both levels (102.89 ps at SS before the ECO stage's clock swaps) | `vue-eco-clock` |
-| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.39% VDD, 0.40% VSS; top 1.29% VDD, 1.15% VSS; sum 1.69% | `vue_bank-signoff`, `vue-rebuild`, `vue-eco-swaps` |
-| SRAM power | at least 3.5 mW each | 3.509 mW (estimate on the abstract model) | `make check-targets` on `vue_bank-signoff` |
-| Flat setup and hold on partition ports | non-negative | met on every bank port path at SS and FF; design worst setup +1.74 ps at SS, hold +0.01 ps at FF | `vue-eco-clock` |
+| Size | about 186,000 cells, 32 SRAMs | 211,147 routed cells over the top and eight banks (taps and fill aside), 32 SRAMs | `make check-targets`, `signoff-release` |
+| Bank utilization | 52% at the start, about 2:1 | 51.9% at floorplan, 74.736 x 149.04 um | `vue_bank-signoff`, `signoff-release` |
+| Channels between partitions | at most 12 um | 4.32 to 6.48 um | `make check-targets`, `signoff-release` |
+| SLVT share | at most 32% | 10.4% over both levels, routed (21,914 of 211,147 cells) | `make check-targets`, `signoff-release` |
+| Scan chains | at most 500 flops | bank 7 x 449, top 12 x 423 or 424 and 1 x 84; shift simulation passes on both routed netlists | `signoff-release` |
+| Core skew | at most 100 ps | 92.31 ps at SS, 87.26 ps at FF over 30,225 registers of both levels | `signoff-release` |
+| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.39% VDD, 0.40% VSS; top 1.29% VDD, 1.15% VSS; sum 1.69% | `signoff-release` |
+| SRAM power | at least 3.5 mW each | 3.509 mW (estimate on the abstract model) | `make check-targets`, `signoff-release` |
+| Flat setup and hold on partition ports | non-negative | met on every bank port path at SS and FF (worst: setup +257.46 ps at SS, hold +9.80 ps at FF); design worst setup +1.74 ps at SS, hold +0.01 ps at FF | `signoff-release` |
 | Four-state outputs after reset | none unknown | 479 signals known from 48 cycles after reset | `make check-four-state` |
-| Coverage | 90% lines and branches | bank 100%; top passes | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 | bank 90% and 80%; top 93.3% and 95.0% | sign-off `mutants`, `vue-eco-swaps` |
+| Coverage | 90% lines and branches | bank 100% and 100%; top 99.7% lines, 99.6% branches | sign-off `coverage`, `signoff-release` |
+| Mutants | 85% of 30, 70% of 20 | bank 96.7% (29 of 30) and 85% (17 of 20); top 93.3% (28 of 30) and 95% (19 of 20) | sign-off `mutants`, `signoff-release` |
 
 ## Open
 
-- `make signoff` from a clean checkout, which rebuilds both levels and
-  judges the top's full sign-off, has not yet run end to end, and release
-  1.0 has not been made.
-- The hold slack left on the top after the ECO stage is small (+0.008 ps at
-  FF on `u_crossbar.send_index[65]` to `u_link1/drn_data[24]/SI`): the swaps
-  aim 3 ps past zero and ran out on that path (`vue-eco-clock`).
+- Release 1.0 is made from this run once `signoff run --release` has passed
+  on each level (see below); until then the design is signed off but not
+  released.
+- The hold slack left on the top is small (+0.008 ps at FF on
+  `u_crossbar.send_index[65]` to `u_link1/drn_data[24]/SI`): the ECO
+  stage's swaps aim 3 ps past zero and ran out on that path
+  (`vue-eco-clock`).
 - The flow times both corners in one session, where `at_mean_arrival` takes
   one reference register for both; on these tops that register stood about
   24 ps after the SS mean and 12 ps before the FF mean, so the flow reads the
@@ -85,6 +76,7 @@ RTL freeze). Each figure below names its run record in `runs/`.
   ordering the chains by clock arrival saved none (`bank-scan-order`).
 - The locked planned sizes (42,000 cells for the bank, 36,000 for the top)
   are twice the specification's estimates. The size check passes against them.
+- SRAM power and the IR drop rest on the typical-only abstract SRAM model.
 - Surviving mutants that the specification cannot observe are listed in the
   run records of the testbench.
 
@@ -100,7 +92,7 @@ is in this repository.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function, coverage and mutants at both levels, bank flow through placement with its checks and early sign-off, top synthesis and its early sign-off, the RTL checks, model self-test |
-| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; about 4 hours on 15 cores from the stage times of trials G and H and the last bank run: bank flow 65 min, top flow 110 min beside the bank's sign-off, top sign-off about 50 min, the checks after it about 15 min; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; 163 minutes on 15 cores from a clean checkout in `signoff-release`: bank flow 35 min, top flow and ECO 86 min beside the bank's sign-off, top sign-off 35 min, the checks after it 8 min; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make rtl-checks` | Four-state simulation, latency and cache decision, each with its fault run |
 | `make check-scan-bank`, `check-scan-top` | Scan shift simulation of the routed netlists |
@@ -108,7 +100,7 @@ is in this repository.
 | `make flat-timing` | Flat timing and core skew of both levels in OpenSTA, at SS and FF |
 | `make bank-final`, `make top-final` | The flow of each level to GDS, with every stage's database kept under `build/` |
 | `make top-eco` | The ECO stage on the routed top: late clock branches, the bank rows, setup and hold mended by threshold-voltage swaps, which keep every wire (the default, `TOP_ECO_SWAPS_ONLY=1`); with `TOP_ECO_SWAPS_ONLY=0` it goes on to slew, capacitance and hold repair with a route of the changed nets, which has not yet routed to the end on a routed top (`vue-eco-trial`) |
-| `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing |
+| `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing (2 minutes after `make signoff` in `signoff-release`) |
 | `make model` | The two Murphi models and their fault runs (outside CI, about 4 minutes) |
 
 `.ci/run` installs the packages it needs and calls `make ci`, which ends with

@@ -173,7 +173,7 @@ current design, or says that it has not been run yet.
        the latency cancels and only the register's offset from that mean and
        the derates on the clock path remain. The plan now says so.
      - Sign-off port budgets and setup on the rebuilt top
-     - open: the plan now says that budgets count from the mean arrival; the rebuilt top still misses setup on drn_ready into the drain port register by 40.4 ps (vue-rebuild)
+     - pass: the top signs off with setup +3.28 ps at SS and port skew 38.3 ps at FF against 44.45 ps (signoff-release); the rebuilt top of vue-rebuild had missed setup on drn_ready into the drain port register by 40.4 ps
    * - C2
      - high
      - The first revision 2 budgets (-40 ps input, -55 ps output earliest)
@@ -184,7 +184,7 @@ current design, or says that it has not been run yet.
        28 ps at SS: inputs -60 to 160 ps, outputs -75 to 150 ps. The bank's
        final route started again from synthesis on this set.
      - Flat timing at SS and FF on the final routed levels
-     - pass: flat hold is met on every bank port path at both corners with this set (+29.7 ps on inputs and +6.4 ps on outputs at FF, flat-rebuild)
+     - pass: flat hold is met on every bank port path at both corners with this set (+53.70 ps on inputs and +9.80 ps on outputs at FF, signoff-release)
    * - C3
      - low
      - The latest input figure counted 10 ps of wire where the plan gave
@@ -206,7 +206,7 @@ current design, or says that it has not been run yet.
        trunk driver would make both sides track; it is kept in reserve if the
        offsets at the tree stage need it.
      - Tree-stage offsets of the rebuilt top, flat timing at SS and FF
-     - open: every row was inside the window at both corners at the tree stage, but on the routed trunk row 0 came out about 40 ps later than the other rows at SS (flat-rebuild); bank input hold still holds (+109 ps at SS, +30 ps at FF)
+     - pass: on the release run's routed levels, flat input hold is +176.64 ps at SS and +53.70 ps at FF at worst and output hold +9.80 ps at FF, on every instance (signoff-release); the ECO stage's row balance left the rows 20, -2, -3 and -4 ps from the mean (vue-eco-clock), where row 0 had been about 40 ps late on the routed trunk of flat-rebuild
    * - C5
      - low
      - Two banks at the two ends of the window stand 65 ps apart, which
@@ -214,7 +214,7 @@ current design, or says that it has not been run yet.
      - The window bounds timing, and the trunk aims every row at its middle.
        Core skew is checked on its own in flat timing.
      - Flat timing (core skew at SS and FF)
-     - open: core skew 139.3 ps at SS and 100.4 ps at FF on the rebuilt levels (flat-rebuild)
+     - pass: core skew 92.31 ps at SS and 87.26 ps at FF over 30,225 registers (signoff-release); 139.3 ps at SS and 100.4 ps at FF on the rebuilt levels of flat-rebuild
    * - C6
      - low
      - The plan's table of clock arrivals for the south and west entries

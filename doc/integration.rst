@@ -9,9 +9,9 @@ places it, feeds it from bumps, clocks and resets it, and reaches its scan
 chains. What each port does is specified in "Polypody-VUE interface", and
 why the engine is built this way in "Polypody-VUE design plan".
 
-The bank is signed off (``vue_bank-signoff``). The top is rebuilt with the
-clock on the west edge (``vue-rebuild``) but not signed off, and the items
-still open are listed at the end. Figures named by a run come from the record
+Both levels are signed off by one ``make signoff`` from a clean checkout
+(``signoff-release``), and the hand-off views come from that run's
+databases. What is still open is listed at the end. Figures named by a run come from the record
 of that name under ``runs/``.
 
 Outline and pins
@@ -125,10 +125,10 @@ north to the same root. The new entry shortens that run to about 90 um.
 =============================================  ==============  ==============  ========================
 Figure                                         SS              FF              Source
 =============================================  ==============  ==============  ========================
-``clk`` pin to the top's registers             420 to 494 ps   276 to 360 ps   ``flat-rebuild``
-``clk`` pin to the banks' registers            464 to 560 ps   283 to 376 ps   ``flat-rebuild``
-Core skew over both levels                     139.3 ps        100.4 ps        ``flat-rebuild`` (limit
-                                                                               100 ps, open)
+``clk`` pin to the top's registers             417 to 495 ps   275 to 341 ps   ``signoff-release``
+``clk`` pin to the banks' registers            426 to 509 ps   278 to 362 ps   ``signoff-release``
+Core skew over both levels                     92.31 ps        87.26 ps        ``signoff-release`` (limit
+                                                                               100 ps)
 Bank pin to bank registers, mean               192.8 ps        125.5 ps        ``vue_bank-signoff``
                                                                                (routed views)
 ``pclk`` pin to the APB registers              not recorded    not recorded
@@ -194,9 +194,9 @@ its package and bumps lies outside the engine's 3%.
 Level         Share   Path                         Measured
 ============  ======  ===========================  =====================================
 ``vue``       2.5%    Bumps to the bank pins and   1.29% on VDD, 1.15% on VSS
-                      the top's cells              (``vue-rebuild``)
+                      the top's cells              (``signoff-release``)
 ``vue_bank``  0.5%    Bank pins to the bank's      0.39% on VDD, 0.40% on VSS
-                      cells                        (``vue_bank-signoff``)
+                      cells                        (``signoff-release``)
 Total         3.0%    Bumps to every cell
 ============  ======  ===========================  =====================================
 
@@ -278,8 +278,7 @@ bits are ignored and whose ``scan_out`` bits read 0 while it is low. The scan
 flop has only an inverted output, so a chain of odd length (the bank chains
 and the top's chains of 423 flops) returns its pattern inverted. In functional
 operation both test inputs must be 0. The scan shift simulation passed through
-all 69 chains of the routed netlists (``vue-rebuild``,
-``vue_bank-signoff``).
+all 69 chains of the routed netlists (``signoff-release``).
 
 Views
 -----
@@ -386,11 +385,11 @@ example at x = 220.504 um).
 Open at hand-off
 ----------------
 
-These misses of the rebuilt top stand in ``signoff/pending``:
+``signoff/pending`` is empty: both levels pass sign-off. Points for the
+integrator:
 
-* Setup of -40.4 ps at SS on ``drn_ready`` into the drain port register
-  (``vue-rebuild``), inside the engine's share of the drain budget.
-* Hold of -11.5 ps at FF on 12 endpoints in the crossbar, and slew on 6
-  routed pins, which the ECO stage repairs.
-* Core skew of 139.3 ps at SS over both levels, against 100 ps
-  (``flat-rebuild``).
+* The top's hold slack is small (+0.008 ps at FF on a scan hop into
+  ``u_link1``'s drain registers, ``signoff-release``); the chip's clock
+  must reach the ``clk`` pin with the slew that the SDC assumes.
+* SRAM power (3.509 mW at the lowest) and the IR drop rest on the
+  typical-only abstract model of ``fakeram_256x64``.

@@ -145,3 +145,17 @@ with the revision record; and the flat run's reports at both corners. The
 manifest's commit reads ``1e4b6b8...-dirty``: the sign-off run's
 ``--record`` had rewritten ``runs/signoff.csv`` in that checkout; no source
 file differed from the commit.
+
+Release runs
+------------
+
+On the same checkout and databases, ``signoff run signoff/NAME.toml
+--release`` on each level, side by side (``-j 3`` and ``-j 9``), 17:08 to
+18:02 UTC, printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS vue_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS vue: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Release 1.0 is commit 1e4b6b8.

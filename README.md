@@ -29,6 +29,10 @@ four-state, latency, cache decision, SLVT share, SRAM power, floorplan and
 layer checks (`signoff-release`). `make handoff` then built the hand-off
 views of both levels in 2 minutes. `signoff/pending` is empty.
 
+Release 1.0 is commit 1e4b6b8, the commit of that run. On its databases
+`signoff run signoff/NAME.toml --release` printed `SIGNOFF PASS vue_bank: 29
+passed` and `SIGNOFF PASS vue: 30 passed` (`signoff-release`).
+
 Every figure below comes from that run (`signoff-release`, commit 1e4b6b8)
 unless another run is named. The RTL is frozen at commit add9b78 (see the
 plan, section RTL freeze).
@@ -57,9 +61,6 @@ plan, section RTL freeze).
 
 ## Open
 
-- Release 1.0 is made from this run once `signoff run --release` has passed
-  on each level (see below); until then the design is signed off but not
-  released.
 - The hold slack left on the top is small (+0.008 ps at FF on
   `u_crossbar.send_index[65]` to `u_link1/drn_data[24]/SI`): the ECO
   stage's swaps aim 3 ps past zero and ran out on that path
@@ -109,6 +110,6 @@ about eight cores in all: the function checks of each level, the bank's flow
 through placement with its checks and early sign-off, the top's synthesis
 and early sign-off on views of the bank's floorplan, and the RTL checks. Run
 one at a time on three threads each they took 43.6 minutes; with the lanes
-the whole of CI passed in 808 s (13.5 minutes) on the landing of commit 094645c. Each flow stage keeps the content
+the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs. Each flow stage keeps the content
 hashes of its inputs, so a new checkout reuses a build folder whose inputs
 have not changed.

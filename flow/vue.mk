@@ -106,3 +106,53 @@ top-power-sources: top-floorplan
 	TOP_BUMP_PAD=$$($(TOP_ORFS) print-TOP_BUMP_PAD | sed -n 's/^TOP_BUMP_PAD: //p') \
 	TOP_SOURCES=$(TOP_ROOT)/signoff/vue.power.toml \
 	openroad -no_init -exit $(TOP_ROOT)/scripts/top_power_sources.tcl
+
+# Hold-repair census of the top (flow/lib/hold_census.tcl), as for the bank:
+# TOP_CENSUS_STAGE=4_1_cts for the tree stage, 6_final with its extraction
+# for a routed top (TOP_CENSUS_VARIANT=eco for the top after its ECO). The
+# flow's view adds its shift-path file to the SDC; the FF views read the
+# committed functional SDC as it stands and with scan_en free.
+TOP_CENSUS_STAGE ?= 4_1_cts
+TOP_CENSUS_VARIANT ?= $(TOP_VARIANT)
+TOP_CENSUS_DIR = $(TOP_WORK)/census/$(TOP_CENSUS_VARIANT)/$(TOP_CENSUS_STAGE)
+TOP_CENSUS_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_CENSUS_VARIANT)
+TOP_CENSUS_RUN = $(TOP_ORFS) FLOW_VARIANT=$(TOP_CENSUS_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/flow/lib/hold_census.tcl \
+  CENSUS_DB=$(TOP_CENSUS_RESULTS)/$(TOP_CENSUS_STAGE).odb \
+  $(if $(filter 6_final,$(TOP_CENSUS_STAGE)),CENSUS_SPEF=$(TOP_CENSUS_RESULTS)/6_final.spef)
+TOP_CENSUS_FLOW_SDC = $(TOP_ROOT)/constraints/vue/func.sdc $(TOP_ROOT)/flow/vue/shift_paths.tcl
+
+TOP_CENSUS_BEFORE = $(TOP_CENSUS_RUN) CORNERS='slow fast' CENSUS_TEST_FREE=1 CENSUS_REMOVE_HOLD=1 CENSUS_CONSTRAINTS='$(TOP_CENSUS_FLOW_SDC)' \
+    CENSUS_PINS=$(TOP_CENSUS_DIR)/pins.txt CENSUS_OUT=$(TOP_CENSUS_DIR)/before.tsv \
+    RUN_LOG_NAME_STEM=census_$(TOP_CENSUS_STAGE)_before
+
+.PHONY: top-hold-census
+top-hold-census:
+	@mkdir -p $(TOP_CENSUS_DIR)
+	$(TOP_CENSUS_RUN) CORNERS='slow fast' CENSUS_TEST_FREE=1 CENSUS_CONSTRAINTS='$(TOP_CENSUS_FLOW_SDC)' \
+	  CENSUS_OUT=$(TOP_CENSUS_DIR)/flow.tsv RUN_LOG_NAME_STEM=census_$(TOP_CENSUS_STAGE)_flow
+	cut -f5 $(TOP_CENSUS_DIR)/flow.tsv.chains | tail -n +2 | tr , '\n' | sort -u > $(TOP_CENSUS_DIR)/pins.txt
+	$(if $(filter 6_final,$(TOP_CENSUS_STAGE)),@echo "top-hold-census: no view before repair of a routed top",$(TOP_CENSUS_BEFORE))
+	for free in 0 1; do \
+	  $(TOP_CENSUS_RUN) CORNERS=fast CENSUS_TEST_FREE=$$free \
+	    CENSUS_CONSTRAINTS=$(TOP_ROOT)/constraints/vue/func.sdc CENSUS_PINS=$(TOP_CENSUS_DIR)/pins.txt \
+	    CENSUS_REPORT_PINS="$(CENSUS_REPORT_PINS)" \
+	    CENSUS_OUT=$(TOP_CENSUS_DIR)/ff-$$free.tsv RUN_LOG_NAME_STEM=census_$(TOP_CENSUS_STAGE)_ff$$free || exit 1; \
+	done
+	python3 $(TOP_ROOT)/scripts/hold_census.py --level top --chains $(TOP_CENSUS_DIR)/flow.tsv.chains \
+	  --after $(TOP_CENSUS_DIR)/flow.tsv $(if $(filter 6_final,$(TOP_CENSUS_STAGE)),,--view before=$(TOP_CENSUS_DIR)/before.tsv) --view after=$(TOP_CENSUS_DIR)/flow.tsv \
+	  --view func-FF=$(TOP_CENSUS_DIR)/ff-0.tsv --view test-free-FF=$(TOP_CENSUS_DIR)/ff-1.tsv \
+	  --out $(TOP_CENSUS_DIR)/chains.tsv | tee $(TOP_CENSUS_DIR)/summary.txt
+
+# Tree-stage trials of the top: the flow's tree stage again in a variant of
+# its own (TRIAL=name) on a copy of the placed top, with TRIAL_SETTINGS on
+# the ORFS command line, then the census. It checks no stage itself, so that
+# trials can run side by side.
+TOP_TRIAL_RESULTS = $(TOP_WORK)/results/asap7/vue/trial-$(TRIAL)
+.PHONY: top-hold-trial
+top-hold-trial:
+	@[ -s $(TOP_RESULTS)/3_place.odb ] || { echo "top-hold-trial: no placed top (make top-place)"; exit 1; }
+	rm -rf $(TOP_TRIAL_RESULTS) $(TOP_WORK)/logs/asap7/vue/trial-$(TRIAL) $(TOP_WORK)/reports/asap7/vue/trial-$(TRIAL)
+	mkdir -p $(TOP_TRIAL_RESULTS)
+	cd $(TOP_RESULTS) && cp -p 1_* 2_* 3_* clock_period.txt mem*.json $(TOP_TRIAL_RESULTS)/
+	$(TOP_ORFS) FLOW_VARIANT=trial-$(TRIAL) $(TRIAL_SETTINGS) cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-hold-census TOP_CENSUS_VARIANT=trial-$(TRIAL)

@@ -25,9 +25,9 @@ BANK_RTL_FILES = $(patsubst $(BANK_ROOT)/%,%,$(shell $(BANK_ORFS) print-VERILOG_
 BANK_SYNTH_INPUTS = $(BANK_RTL_FILES) constraints/vue_bank/func.sdc flow/vue_bank/config.mk
 BANK_FLOORPLAN_INPUTS = flow/vue_bank/outline.tcl flow/lib/scan_flops.tcl flow/lib/wire_rc.tcl flow/vue_bank/floorplan.tcl flow/vue_bank/pdn.tcl
 BANK_PLACE_INPUTS = flow/lib/scan_chains.tcl flow/vue_bank/place.tcl
-BANK_CTS_INPUTS = flow/vue_bank/pre_cts.tcl flow/vue_bank/cts.tcl
+BANK_CTS_INPUTS = flow/vue_bank/pre_cts.tcl flow/vue_bank/cts.tcl flow/lib/hold_cells.tcl flow/lib/scan_leaves.tcl
 BANK_ROUTE_INPUTS = flow/vue_bank/global_route.tcl
-BANK_FINAL_INPUTS =
+BANK_FINAL_INPUTS = flow/vue_bank/final.tcl flow/lib/vt_hold.tcl
 
 BANK_TOOLS = $$(yosys -V | head -1); $$(openroad -version 2>/dev/null | head -1); dont_use $(BANK_DONT_USE)
 
@@ -177,3 +177,61 @@ bank-signoff-early: bank-place
 .PHONY: ci-bank
 ci-bank: bank-check-floorplan bank-check-floorplan-faults bank-check-placed bank-check-placed-faults \
   bank-signoff-early
+
+# Hold-repair census and tree-stage trials
+# bank-hold-census times every pin that a chain of hold cells drives in the
+# tree stage's database (CENSUS_STAGE=4_1_cts) or the routed one (6_final,
+# with its extraction): in the flow's own view (both corners, scan_en free),
+# in the same view with the hold cells removed (the database before hold
+# repair), and at FF alone with the committed functional SDC, as it stands
+# and with scan_en free. (In the shift mode's SDC OpenSTA clocks no register
+# behind a clock gate, whose enable scan_en then holds, so the scan hops are
+# timed with scan_en free: hold uncertainty, derates and the scan inputs'
+# earliest arrival are the same in both modes.) The census
+# folder gets one table for each view and a summary by class.
+# bank-hold-trial runs the flow's tree stage again in a variant of its own
+# (TRIAL=name) on a copy of the placed bank, with TRIAL_SETTINGS on the ORFS
+# command line.
+CENSUS_STAGE ?= 4_1_cts
+CENSUS_VARIANT ?= $(BANK_VARIANT)
+CENSUS_DIR = $(BANK_WORK)/census/$(CENSUS_VARIANT)/$(CENSUS_STAGE)
+CENSUS_RESULTS = $(BANK_WORK)/results/asap7/vue_bank/$(CENSUS_VARIANT)
+CENSUS_SPEF_ARG = $(if $(filter 6_final,$(CENSUS_STAGE)),CENSUS_SPEF=$(CENSUS_RESULTS)/6_final.spef)
+BANK_CENSUS_RUN = $(BANK_ORFS) FLOW_VARIANT=$(CENSUS_VARIANT) run RUN_SCRIPT=$(BANK_ROOT)/flow/lib/hold_census.tcl \
+  CENSUS_DB=$(CENSUS_RESULTS)/$(CENSUS_STAGE).odb $(CENSUS_SPEF_ARG)
+
+BANK_CENSUS_BEFORE = $(BANK_CENSUS_RUN) CORNERS='slow fast' CENSUS_TEST_FREE=1 CENSUS_REMOVE_HOLD=1 \
+    CENSUS_CONSTRAINTS=$(BANK_ROOT)/constraints/vue_bank/func.sdc CENSUS_PINS=$(CENSUS_DIR)/pins.txt \
+    CENSUS_OUT=$(CENSUS_DIR)/before.tsv RUN_LOG_NAME_STEM=census_$(CENSUS_STAGE)_before
+
+.PHONY: bank-hold-census bank-hold-trial
+bank-hold-census:
+	@mkdir -p $(CENSUS_DIR)
+	$(BANK_CENSUS_RUN) CORNERS='slow fast' CENSUS_TEST_FREE=1 \
+	  CENSUS_CONSTRAINTS=$(BANK_ROOT)/constraints/vue_bank/func.sdc \
+	  CENSUS_OUT=$(CENSUS_DIR)/flow.tsv RUN_LOG_NAME_STEM=census_$(CENSUS_STAGE)_flow
+	cut -f5 $(CENSUS_DIR)/flow.tsv.chains | tail -n +2 | tr , '\n' | sort -u > $(CENSUS_DIR)/pins.txt
+	$(if $(filter 6_final,$(CENSUS_STAGE)),@echo "bank-hold-census: no view before repair of a routed bank",$(BANK_CENSUS_BEFORE))
+	for free in 0 1; do \
+	  $(BANK_CENSUS_RUN) CORNERS=fast CENSUS_TEST_FREE=$$free \
+	    CENSUS_CONSTRAINTS=$(BANK_ROOT)/constraints/vue_bank/func.sdc CENSUS_PINS=$(CENSUS_DIR)/pins.txt \
+	    CENSUS_REPORT_PINS="$(CENSUS_REPORT_PINS)" \
+	    CENSUS_OUT=$(CENSUS_DIR)/ff-$$free.tsv RUN_LOG_NAME_STEM=census_$(CENSUS_STAGE)_ff$$free || exit 1; \
+	done
+	python3 $(BANK_ROOT)/scripts/hold_census.py --level bank --chains $(CENSUS_DIR)/flow.tsv.chains \
+	  --after $(CENSUS_DIR)/flow.tsv $(if $(filter 6_final,$(CENSUS_STAGE)),,--view before=$(CENSUS_DIR)/before.tsv) --view after=$(CENSUS_DIR)/flow.tsv \
+	  --view func-FF=$(CENSUS_DIR)/ff-0.tsv --view test-free-FF=$(CENSUS_DIR)/ff-1.tsv \
+	  --out $(CENSUS_DIR)/chains.tsv | tee $(CENSUS_DIR)/summary.txt
+
+TRIAL ?= t0
+TRIAL_SETTINGS ?=
+TRIAL_RESULTS = $(BANK_WORK)/results/asap7/vue_bank/trial-$(TRIAL)
+# It reads the placed bank as it stands and checks no stage itself, so that
+# trials can run side by side.
+bank-hold-trial:
+	@[ -s $(BANK_RESULTS)/3_place.odb ] || { echo "bank-hold-trial: no placed bank (make bank-place)"; exit 1; }
+	rm -rf $(TRIAL_RESULTS) $(BANK_WORK)/logs/asap7/vue_bank/trial-$(TRIAL) $(BANK_WORK)/reports/asap7/vue_bank/trial-$(TRIAL)
+	mkdir -p $(TRIAL_RESULTS)
+	cd $(BANK_RESULTS) && cp -p 1_* 2_* 3_* clock_period.txt mem*.json $(TRIAL_RESULTS)/
+	$(BANK_ORFS) FLOW_VARIANT=trial-$(TRIAL) $(TRIAL_SETTINGS) cts
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) bank-hold-census CENSUS_VARIANT=trial-$(TRIAL)

@@ -13,7 +13,7 @@ export TOP_ECO_SWAPS_ONLY
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_BANK_GDS ?= $(TOP_ROOT)/build/vue_bank/results/asap7/vue_bank/base/6_final.gds
-TOP_ECO_INPUTS = flow/vue/eco.tcl flow/vue/shift_paths.tcl flow/vue/global_route.tcl flow/vue/row_balance.tcl flow/vue/port_nets.tcl flow/vue_eco.mk $(abspath $(TOP_ECO_BANK_GDS))
+TOP_ECO_INPUTS = flow/vue/eco.tcl flow/lib/vt_hold.tcl flow/vue/shift_paths.tcl flow/vue/global_route.tcl flow/vue/row_balance.tcl flow/vue/port_nets.tcl flow/vue_eco.mk $(abspath $(TOP_ECO_BANK_GDS))
 
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
   ADDITIONAL_GDS=$(abspath $(TOP_ECO_BANK_GDS)) TOP_ECO_SOURCE=$(TOP_RESULTS)

@@ -118,7 +118,22 @@ export CTS_BUF_DISTANCE = 150
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+
+# Hold repair (runs/hold-census.rst)
+# Paths inside the top see the same clock in the flow and at sign-off, and
+# the SDC's 8 ps of hold uncertainty stands for the clock's spread, so hold
+# is repaired to zero: at 10 ps, 2,399 endpoints took 2,528 delay cells at
+# the tree stage, at zero 1,385 needed them. The bank input pins keep their
+# margin in the revision 2 budgets (+53.7 ps in flat timing at FF in
+# release 1.0). The routed top's last misses are mended by threshold-voltage
+# swaps in the ECO (eco.tcl). Each delay cell is sized to its path, with
+# 5 ps kept for the route (flow/lib/hold_cells.tcl), and the scan chains are regrouped by clock leaf
+# once the tree is built (flow/lib/scan_leaves.tcl): every scan hop that took
+# a delay cell in release 1.0 joined two leaves.
+export HOLD_SLACK_MARGIN = 0
+export TOP_HOLD_SIZING = 1
+export HOLD_SIZING_FLOOR = 5
+export SCAN_LEAF_ORDER = 1
 
 # Routing
 include $(TOP_FLOW)/route.mk

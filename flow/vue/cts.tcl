@@ -15,6 +15,12 @@ source [file join [file dirname [info script]] skew_trim.tcl]
 source [file join [file dirname [info script]] bank_clocks.tcl]
 read_sdc $::env(TOP_SDC_FILE)
 source [file join [file dirname [info script]] shift_paths.tcl]
+
+# Scan chains by clock leaf (scan_leaves.tcl), with SCAN_LEAF_ORDER=1
+if {[env_var_exists_and_non_empty SCAN_LEAF_ORDER] && $::env(SCAN_LEAF_ORDER)} {
+  source [file join [file dirname [info script]] .. lib scan_leaves.tcl]
+  vue_scan_leaf_order
+}
 estimate_parasitics -placement
 
 # Hold repair
@@ -36,7 +42,12 @@ estimate_parasitics -placement
 repair_design -max_wire_length 100
 estimate_parasitics -placement
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells */HB*]
+set hold_sizing [expr {[env_var_exists_and_non_empty TOP_HOLD_SIZING] && $::env(TOP_HOLD_SIZING)}]
+if {$hold_sizing} {
+  source [file join [file dirname [info script]] .. lib hold_cells.tcl]
+} else {
+  unset_dont_use [get_lib_cells */HB*]
+}
 
 # Hold buffers go behind the input buffers, on the branches that need them.
 # Placed between a port and its input buffer, one delayed every branch of the
@@ -45,7 +56,11 @@ unset_dont_use [get_lib_cells */HB*]
 foreach net [vue_port_nets] {
   $net setDoNotTouch 1
 }
-repair_timing_helper -hold -max_buffer_percent 50
+if {$hold_sizing} {
+  vue_hold_repair -max_buffer_percent 50
+} else {
+  repair_timing_helper -hold -max_buffer_percent 50
+}
 foreach net [vue_port_nets] {
   $net setDoNotTouch 0
 }

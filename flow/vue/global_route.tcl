@@ -27,13 +27,17 @@ set_global_routing_layer_adjustment M7 0.05
 # Margins of the repairs after the global route
 # On the rebuilt top, long two-pin runs on M3 in the spine reached 340 to
 # 427 ps of slew once extracted, against 256 ps (the 20% margin) by the global
-# route's estimate, and 12 crossbar endpoints lost up to 21 ps of hold between
-# the global route and sign-off. The repairs after the global route keep 40%
-# of the slew limit and 15 ps of hold in hand; the earlier stages keep theirs.
-# What hold the route still takes, the ECO stage mends by threshold-voltage
-# swaps, which keep the routes (eco.tcl).
+# route's estimate. The repair after the global route keeps 40% of the slew
+# limit in hand. Release 1.0 also kept 15 ps of hold here, since 12 crossbar
+# endpoints had lost up to 21 ps between the global route and sign-off; that
+# took 901 endpoints into the repair (runs/hold-census.rst). Hold is now
+# repaired to zero here as at the tree stage, whose delay cells keep 5 ps
+# (config.mk), and what the route still takes the ECO stage mends by
+# threshold-voltage swaps, which keep the routes (eco.tcl).
 set ::env(SLEW_MARGIN) 40
-set ::env(HOLD_SLACK_MARGIN) 15
+if {[env_var_exists_and_non_empty TOP_GRT_HOLD_MARGIN]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
+}
 
 # On trial F's routed top the update lanes' port registers lost 19 ps of
 # setup between the global route (+3.5 ps, so not repaired) and the

@@ -70,16 +70,34 @@ export POST_DETAIL_PLACE_TCL = $(BANK_FLOW)/place.tcl
 
 # Clock tree
 # ORFS unsets SDC_FILE before this step, so the SDC goes by a name of our own.
-# Hold inside a block reads a few ps worse in flat timing than alone, so hold
-# is repaired to 10 ps.
 export PRE_CTS_TCL = $(BANK_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(BANK_FLOW)/cts.tcl
 export BANK_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+
+# Hold repair (runs/hold-census.rst)
+# Flat timing reads a port path's hold a few ps worse than the bank alone,
+# since the top's link register and the bank's mean arrival are measured in
+# other sessions, so port paths keep a margin of 10 ps in the flow
+# (BANK_PORT_HOLD_MARGIN). A path inside the bank sees the same clock alone
+# and in flat timing, and the SDC's 8 ps of hold uncertainty already stands
+# for the clock's spread, so those are repaired to zero: at 10 ps, 1,955
+# endpoints took 2,936 buffers, at zero 601 need repair. The repair takes the
+# kit's HB delay cells and sizes each one to its path (flow/lib/hold_cells.tcl).
+export HOLD_SLACK_MARGIN = 0
+export BANK_PORT_HOLD_MARGIN = 10
+export BANK_HOLD_DELAY_CELLS = 1
+
+# Every scan hop that took a hold cell joined two clock leaves. Once the tree
+# is built, each chain's flops are regrouped by leaf (flow/lib/scan_leaves.tcl).
+export SCAN_LEAF_ORDER = 1
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(BANK_FLOW)/global_route.tcl
+
+# Hold on the routed wires, mended by threshold-voltage swaps before the final
+# database is written (final.tcl)
+export PRE_FINAL_REPORT_TCL = $(BANK_FLOW)/final.tcl
 
 # The router stops after ten passes. Left to its 64, it repeated the last two
 # or three violations for hours.

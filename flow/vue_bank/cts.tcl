@@ -97,9 +97,39 @@ source $::env(BANK_SDC_FILE)
 utl::info FLW 920 [format "Mean clock arrival at the registers: %.0f ps slow, %.0f ps fast." \
   [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 
+# Scan chains by clock leaf (scan_leaves.tcl), with SCAN_LEAF_ORDER=1
+if {[env_var_exists_and_non_empty SCAN_LEAF_ORDER] && $::env(SCAN_LEAF_ORDER)} {
+  source [file join [file dirname [info script]] .. lib scan_leaves.tcl]
+  vue_scan_leaf_order
+}
+
 estimate_parasitics -placement
 repair_timing_helper -setup
-repair_timing_helper -hold
+
+# Hold margin on the port paths alone
+# BANK_PORT_HOLD_MARGIN moves every port's earliest input arrival and latest
+# output hold that many ps past revision 2's figures, for the flow alone, so
+# that the repair keeps that margin on port paths while HOLD_SLACK_MARGIN
+# gives the one for the paths inside the bank.
+if {[env_var_exists_and_non_empty BANK_PORT_HOLD_MARGIN]} {
+  set margin $::env(BANK_PORT_HOLD_MARGIN)
+  set early_inputs [get_ports {scan_en scan_mode}]
+  set inputs [delete_from_list [delete_from_list [all_inputs] [get_ports clk]] $early_inputs]
+  set_input_delay {*}$outside -min [expr {-60 - $margin}] $inputs
+  set_input_delay {*}$outside -min [expr {0 - $margin}] $early_inputs
+  set_output_delay {*}$outside -min [expr {-75 - $margin}] [all_outputs]
+  utl::info FLW 925 "Hold margin of $margin ps on the port paths in the flow."
+}
+
+# Delay cells for hold
+# With BANK_HOLD_DELAY_CELLS=1 the repair takes the platform's HB delay cells
+# and sizes each one to its path (hold_cells.tcl).
+if {[env_var_exists_and_non_empty BANK_HOLD_DELAY_CELLS] && $::env(BANK_HOLD_DELAY_CELLS)} {
+  source [file join [file dirname [info script]] .. lib hold_cells.tcl]
+  vue_hold_repair
+} else {
+  repair_timing_helper -hold
+}
 
 detailed_placement
 check_placement -verbose

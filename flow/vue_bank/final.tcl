@@ -1,0 +1,37 @@
+# vue_bank before its final database: hold mended by threshold-voltage swaps
+#
+# The bank's hold repair works to zero inside the bank (config.mk), and the
+# routed wires move a path's hold by a few ps either way from the global
+# route's estimate: on the first build that repaired to zero, 40 endpoints
+# read -6.4 to -1.3 ps at FF on the routed bank, 28 of them with no hold
+# cell (runs/hold-census.rst). This step, which ORFS runs before it writes
+# the final database, netlist, DEF and extraction, reads the routed bank with
+# its own extraction and mends hold to 2 ps by swaps alone (vt_hold.tcl): a
+# cell and its twin share outline and pins, so no wire moves. What it leaves
+# short is reported, and sign-off judges it.
+
+source [file join [file dirname [info script]] .. lib vt_hold.tcl]
+
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(RESULTS_DIR)/6_0_swaps.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+set vt_margin 2
+set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set swaps [vt_hold_swaps]
+set after_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set short [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
+utl::info FLW 926 [format "Hold swaps: %d cells a step slower; worst hold %.2f -> %.2f ps, %d endpoints under zero." \
+  [llength $swaps] $before_hold $after_hold $short]
+set file [open $::env(REPORTS_DIR)/6_0_hold_swaps.rpt w]
+puts $file [format "Worst hold before %.2f ps, after %.2f ps; %d endpoints under zero after." $before_hold $after_hold $short]
+foreach swap $swaps {
+  puts $file [join $swap "\t"]
+}
+close $file
+file delete $spef

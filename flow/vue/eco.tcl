@@ -65,7 +65,7 @@ set before [eco_figures before]
 # The swaps for setup and hold aim 3 ps past zero, so that a rebuild whose
 # extraction differs a little still meets both.
 # Hold misses at FF are first mended by these swaps alone (vt_hold.tcl).
-set vt_margin 3
+set ::vt_margin 3
 source [file join [file dirname [info script]] .. lib vt_hold.tcl]
 
 # Where the data path has no cell left to swap, the launching register's

@@ -35,6 +35,7 @@ set_global_routing_layer_adjustment M7 0.05
 # (config.mk), and what the route still takes the ECO stage mends by
 # threshold-voltage swaps, which keep the routes (eco.tcl).
 set ::env(SLEW_MARGIN) 40
+# TOP_GRT_HOLD_MARGIN gives this repair a hold margin of its own.
 if {[env_var_exists_and_non_empty TOP_GRT_HOLD_MARGIN]} {
   set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 }

@@ -87,6 +87,10 @@ export BANK_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0
 export BANK_PORT_HOLD_MARGIN = 10
 export BANK_HOLD_DELAY_CELLS = 1
+# Each delay cell is sized down only as far as 5 ps of hold: sized to zero,
+# an SRAM pin's path with an HB1 read -0.51 ps at FF once routed, over what
+# the final swaps could mend.
+export HOLD_SIZING_FLOOR = 5
 
 # Every scan hop that took a hold cell joined two clock leaves. Once the tree
 # is built, each chain's flops are regrouped by leaf (flow/lib/scan_leaves.tcl).

@@ -12,16 +12,26 @@
 
 source [file join [file dirname [info script]] .. lib vt_hold.tcl]
 
+# The extraction runs in a session of its own on a copy of the database:
+# extract_parasitics rewrites the wires it reads, and in this session it
+# left 8,424 min-area and 1,696 corner-spacing misses in the final bank.
 set_propagated_clock [all_clocks]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+set copy $::env(RESULTS_DIR)/6_0_swaps.odb
 set spef $::env(RESULTS_DIR)/6_0_swaps.spef
-write_spef $spef
+write_db $copy
+set script [open $::env(RESULTS_DIR)/6_0_swaps.tcl w]
+puts $script "read_db $copy"
+puts $script "define_process_corner -ext_model_index 0 X"
+puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+puts $script "write_spef $spef"
+close $script
+exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(RESULTS_DIR)/6_0_swaps.tcl \
+  >& $::env(LOG_DIR)/6_0_swaps_rcx.log
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
-set vt_margin 2
+set ::vt_margin 2
 set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set swaps [vt_hold_swaps]
 set after_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -34,4 +44,4 @@ foreach swap $swaps {
   puts $file [join $swap "\t"]
 }
 close $file
-file delete $spef
+file delete $spef $copy $::env(RESULTS_DIR)/6_0_swaps.tcl

@@ -259,5 +259,11 @@ threshold-voltage swaps on its own extraction before the final database is
 written (``flow/vue_bank/final.tcl``, with ``flow/lib/vt_hold.tcl`` taken
 from the top's ECO): on that bank 298 swaps took the worst hold from -6.40
 to +0.83 ps in the flow's session and to +2.00 ps at FF with the committed
-SDC. The top's delay cells keep 5 ps for the route, and its ECO swaps as
-before.
+SDC. On the first full build with this step, an HB1 left on an SRAM pin's
+path read -0.51 ps at FF, which no swap could mend, so the bank's delay
+cells are now sized down only as far as 5 ps of hold, as the top's are
+(``HOLD_SIZING_FLOOR``). That build also showed that ``extract_parasitics``
+rewrites the wires of the session it runs in: sign-off found 8,424 min-area
+and 1,696 corner-spacing misses on the routed bank, and 5 wires of the
+database missing from the GDS. The step now extracts in a session of its
+own on a copy of the database and reads the result back.

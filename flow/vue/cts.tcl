@@ -14,6 +14,25 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] skew_trim.tcl]
 source [file join [file dirname [info script]] bank_clocks.tcl]
 read_sdc $::env(TOP_SDC_FILE)
+
+# Hold margin on the input ports alone
+# TOP_PORT_HOLD_MARGIN moves every data input's earliest arrival that many ps
+# before the SDC's, for the flow alone (the tree stage and, by the SDC that
+# this stage writes, the global route). The routed clock to the update
+# ports' skid registers came up to 71 ps after the mean arrival, and with
+# no margin there 256 of them missed hold by up to 27 ps once routed, past
+# what the ECO's swaps could mend (runs/hold-census.rst).
+if {[env_var_exists_and_non_empty TOP_PORT_HOLD_MARGIN]} {
+  set margin $::env(TOP_PORT_HOLD_MARGIN)
+  set core [at_mean_arrival clk]
+  set apb [at_mean_arrival pclk]
+  set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[12]}]
+  set core_inputs [get_ports {upd*_valid upd*_data[*] drn_ready}]
+  set core_inputs [concat $core_inputs [delete_from_list [get_ports scan_in[*]] [get_ports scan_in[12]]]]
+  set_input_delay {*}$core -min [expr {-$margin}] $core_inputs
+  set_input_delay {*}$apb -min [expr {-$margin}] $apb_inputs
+  utl::info FLW 978 "Hold margin of $margin ps on the input ports in the flow."
+}
 source [file join [file dirname [info script]] shift_paths.tcl]
 
 # Scan chains by clock leaf (scan_leaves.tcl), with SCAN_LEAF_ORDER=1

@@ -309,3 +309,53 @@ or DRC figure. Each row names its record in this folder.
      - 0
      - die 179.496 x 664.2 um; port skew 38.3 ps at FF; flat core skew 92.31 ps at SS; IR 1.29% VDD, 1.15% VSS
      - ``signoff-release.rst``
+   * - Hold-repair census of release 1.0, rebuilt from its flow: 2,936 and 2,528 hold cells at the tree stage, 3,065 and 3,646 routed
+     - both
+     - GDS (census of the tree stage and the routed databases)
+     - n/a
+     - n/a
+     - +0.47 (bank), +0.01 (top), routed, FF
+     - n/a
+     - n/a
+     - every scan hop with a hold cell joins two clock leaves
+     - ``hold-census.rst``
+   * - Tree-stage trials of the bank (margin, delay cells, sizing, scan order by leaf): 2,936 -> 407 hold cells
+     - ``vue_bank``
+     - tree stage
+     - n/a
+     - n/a
+     - 0.00 to +0.15 (estimate, FF)
+     - n/a
+     - n/a
+     - scan hops across leaves 2,409 -> 522; hop wire 12.2 -> 17.4 mm
+     - ``hold-census.rst``
+   * - Tree-stage trials of the top (margin, sizing, scan order by leaf): 2,528 -> 750 hold cells
+     - ``vue``
+     - tree stage
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan hops across leaves 2,937 -> 1,187; hop wire 55.9 -> 51.3 mm
+     - ``hold-census.rst``
+   * - Bank rebuilt with the flow of 1.1 (12 threads)
+     - ``vue_bank``
+     - GDS, full sign-off (SIGNOFF FAIL: 28 passed; record failed on cell area and wire length against 1.0's figures)
+     - +8.08
+     - 0
+     - +1.10
+     - 0
+     - 0
+     - 422 hold cells; 20,003 cells; area 2,904.8 um2; 17.94 mW
+     - ``hold-rebuild.rst``
+   * - Top rebuilt with the flow of 1.1, no port margin (builds A and B)
+     - ``vue``
+     - GDS and ECO, not signed off
+     - n/a
+     - n/a
+     - -19.43 (A), -13.93 (B), after the ECO, flow's view
+     - 0
+     - 0 (router)
+     - update ports' skid registers 71 ps after the mean
+     - ``hold-rebuild.rst``

@@ -1,0 +1,106 @@
+Both levels rebuilt with the flow of release 1.1
+================================================
+
+Both levels were rebuilt from synthesis with the hold-repair changes of
+``hold-census`` (commits ed2691d to bd2acf5), the bank first, then the top
+on the new bank's views. These were working runs, not the release run: the
+bank ran on 12 threads, the tops on 7 to 14 side by side, and the bank's
+folders were renamed into place once it was built.
+
+.. image:: hold-rebuild-vue_bank.png
+   :alt: Routed bank of release 1.1's flow
+
+Bank
+----
+
+============================  ====================  ====================
+Item                          Release 1.0           This build
+============================  ====================  ====================
+Hold cells, tree stage        2,936 (``BUFx2``)     407 (``HB1`` 85,
+                                                    ``HB2`` 44, ``HB3`` 35,
+                                                    ``HB4`` 230, ``BUFx2``
+                                                    13)
+Hold cells after the global   129                   15
+route
+Hold cells, routed            3,065                 422
+Threshold-voltage swaps in    \-                    94 (worst hold -8.54 to
+the final step                                      +1.10 ps in the flow)
+Scan hops across leaves       2,409 of 3,136        522
+Scan hop length (HPWL)        12.2 mm               17.4 mm
+Cells (taps and fill aside)   22,640                20,003
+Cell area                     3,091.0 um2           2,904.8 um2
+Wire length                   130,253 um            134,830 um
+Setup at SS                   +8.98 ps              +8.08 ps
+Hold at FF                    +0.47 ps              +1.10 ps
+Power (workload, TT)          17.98 mW              17.94 mW
+IR drop                       0.39% / 0.40%         0.41% (worst)
+Port skew                     28.5 ps               33.6 ps
+============================  ====================  ====================
+
+Hold cells of the tree stage by class (census, ``make bank-hold-census``):
+
+================================  =====  =====
+Class                             1.0    1.1
+================================  =====  =====
+Scan hop, across leaves           1,777     27
+Register to register                 13      1
+Bank input port                     801    243
+SRAM pin                            208     82
+Other (register to output port)     137     54
+================================  =====  =====
+
+``signoff run signoff/vue_bank.toml`` on this bank: 28 checks passed and
+``record`` failed, since the cell area (2,904.8 against 3,091.1 um2) and the
+wire length (134,830 against 130,253 um) moved past the 2% that the check
+allows from ``runs/signoff.csv``, which holds release 1.0's figures until a
+run of record writes them (``SIGNOFF FAIL vue_bank: 28 passed; failed:
+record``). Setup, hold, electrical, IR drop, clocks, gate-level simulation,
+equivalence, routing, DRC and LVS all passed. The scan shift simulation of
+the routed netlist passed on all seven chains (449 flops each).
+
+Two faults of this flow were found and mended on the way, each by a full
+sign-off run:
+
+* The first build's final step extracted the bank in the session that then
+  wrote the final database; ``extract_parasitics`` rewrote the wires, and
+  sign-off found 8,424 min-area and 1,696 corner-spacing misses (``routing``)
+  and 9,921 DRC markers. The extraction now runs in a session of its own.
+* Renaming the build folder left the KLayout technology file of the bank's
+  variant pointing at the old folder, and the GDS was written without its
+  vias (467,679 shapes of the database missing from it, ``lvs`` and
+  ``drc``). The technology file was written again and the GDS merged again;
+  a build in place does not meet this.
+
+Top
+---
+
+The top's tree stage on the new bank: 715 endpoints to repair, 795 delay
+cells at first (``HB1`` 262, ``HB2`` 189, ``HB3`` 171, ``HB4`` 173), scan hops
+across leaves 2,983 -> 1,213 with 52.6 mm of hop wire against 55.9 mm.
+
+=========  =============================  ==========  ===============  ==================
+Build      Repair after the global route  Endpoints   ECO: hold at FF  After the ECO
+                                          (global     before its
+                                          route)      swaps
+=========  =============================  ==========  ===============  ==================
+A          margin 0                       104         376 misses,      257 misses,
+                                                      -24.81 ps        -19.43 ps
+                                                                       (692 swaps)
+B          margin 5                       360         327 misses,      214 misses,
+                                                      -23.35 ps        -13.93 ps
+                                                                       (600 swaps)
+=========  =============================  ==========  ===============  ==================
+
+On A, at FF with the committed SDC, 256 of the misses were the update
+ports' skid registers and 83 their output registers. On the worst,
+``upd0_data[22]`` to ``u_ingress0.u_port.skid_data[22]/D`` (-27.26 ps), the
+port's reference register saw the edge at 270.2 ps and the skid register at
+341.0 ps: its branch passes ``clkbuf_leaf_8_clk``, 98.0 ps once routed, and
+the skid gate. The delay cell that the tree stage had sized for 5 ps
+(``hold11849``, ``HB1xp67``, 12.6 ps) was far short. In release 1.0 the same
+paths carried a 35 ps ``HB4`` from the tree stage and 15 ps more from the
+repair after the global route. Neither build was signed off.
+
+Build C keeps the tree stage and the repair after the global route at zero
+inside the top and gives the input ports 30 ps in the flow
+(``TOP_PORT_HOLD_MARGIN``).

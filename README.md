@@ -19,21 +19,39 @@ integration notes (`doc/integration.rst`) and the protocol models
 
 ## Status
 
-Both levels are signed off. `make signoff` from a clean checkout of commit
-1e4b6b8 (flows unchanged since commit 21ce573) took 163 minutes on this
+Release 1.0 is signed off and stays buildable from its commit, 1e4b6b8:
+`make signoff` from a clean checkout of that commit took 163 minutes on this
 15-core machine and gave SIGNOFF PASS for `vue_bank` (28 passed) and for
 `vue` (29 passed); flat timing of both levels met setup and hold on every
 bank port path of every instance at SS and FF with core skew 92.31 ps at
-SS, and every project check passed: scan shift on both routed netlists,
-four-state, latency, cache decision, SLVT share, SRAM power, floorplan and
-layer checks (`signoff-release`). `make handoff` then built the hand-off
-views of both levels in 2 minutes. `signoff/pending` is empty.
-
-Release 1.0 is commit 1e4b6b8, the commit of that run. On its databases
+SS, and every project check passed (`signoff-release`). On its databases
 `signoff run signoff/NAME.toml --release` printed `SIGNOFF PASS vue_bank: 29
-passed` and `SIGNOFF PASS vue: 30 passed` (`signoff-release`).
+passed` and `SIGNOFF PASS vue: 30 passed`. `make handoff` built the
+hand-off views of both levels in 2 minutes.
 
-Every figure below comes from that run (`signoff-release`, commit 1e4b6b8)
+Release 1.1, which recovers the cells spent on hold repair, is in progress
+on this commit and is not released. Its flow repairs hold to zero inside
+each level (the bank's ports keep 10 ps, the top's input ports 30 ps), takes
+the kit's HB delay cells and sizes each to its path, walks every scan chain
+again by clock leaf once the tree is built, and mends the bank's last hold
+misses by threshold-voltage swaps before its final database
+(`hold-census`). What stands:
+
+- The bank, rebuilt with this flow: 422 hold cells against 3,065 (routed),
+  20,003 cells against 22,640, cell area 2,904.8 against 3,091.0 um2, setup
+  +8.08 ps, hold +1.10 ps, workload power 17.94 mW against 17.98 mW. Its
+  sign-off passed every check but `record` (cell area and wire length moved
+  past 2% from release 1.0's recorded figures, which a run of record
+  rewrites): `SIGNOFF FAIL vue_bank: 28 passed; failed: record`
+  (`hold-rebuild`).
+- The top: two builds with no margin on its ports (A, B) missed hold on the
+  update ports' skid registers by up to 19.4 ps after the ECO and were not
+  signed off (`hold-rebuild`). Build C gives the input ports 30 ps in the
+  flow; its result is in `hold-rebuild`.
+- Not yet run for 1.1: the release run (`make signoff` from a clean
+  checkout, `make handoff`, `signoff run --release`).
+
+The table below is release 1.0's. Every figure below comes from that run (`signoff-release`, commit 1e4b6b8)
 unless another run is named. The RTL is frozen at commit add9b78 (see the
 plan, section RTL freeze).
 
@@ -66,15 +84,22 @@ plan, section RTL freeze).
   stage's swaps aim 3 ps past zero and ran out on that path
   (`vue-eco-clock`).
 - The flow times both corners in one session, where `at_mean_arrival` takes
-  one reference register for both; on these tops that register stood about
-  24 ps after the SS mean and 12 ps before the FF mean, so the flow reads the
-  port paths worse than sign-off does and its repairs aim at the wrong
-  figure (`vue-cts-ports`).
+  one reference register for both. On an earlier top that register stood
+  about 24 ps after the SS mean and 12 ps before the FF mean
+  (`vue-cts-ports`); on release 1.0's tree it stands within 0.1 ps of both
+  means, and the flow and sign-off read the port paths alike
+  (`hold-census`).
 - The placement's estimate reads long clock wires as short (a 118 um M5 run
   to `u_link1`'s drain gate, 45.9 ps routed at SS), so the tree stage's skew
   trim leaves late branches that the ECO stage then swaps (`vue-eco-clock`).
-- The bank's hold repair adds 2,936 buffers, 1,815 of them on scan hops;
-  ordering the chains by clock arrival saved none (`bank-scan-order`).
+  In the 1.1 builds the update ports' skid registers came up to 71 ps after
+  the mean once routed (`clkbuf_leaf_8_clk`, 98 ps), which is why the top's
+  input ports keep 30 ps of hold margin in the flow (`hold-rebuild`).
+- Release 1.0's bank spends 3,065 cells on hold repair and its top 3,646
+  (`hold-census`). The flow of 1.1 brings the bank to 422; the top's figure
+  is in `hold-rebuild`. Ordering the chains by clock arrival saved none
+  (`bank-scan-order`); walking them by clock leaf lengthens the bank's scan
+  hops from 12.2 to 17.4 mm and its wire by 3.5%.
 - The locked planned sizes (42,000 cells for the bank, 36,000 for the top)
   are twice the specification's estimates. The size check passes against them.
 - SRAM power and the IR drop rest on the typical-only abstract SRAM model.
@@ -101,6 +126,8 @@ is in this repository.
 | `make flat-timing` | Flat timing and core skew of both levels in OpenSTA, at SS and FF |
 | `make bank-final`, `make top-final` | The flow of each level to GDS, with every stage's database kept under `build/` |
 | `make top-eco` | The ECO stage on the routed top: late clock branches, the bank rows, setup and hold mended by threshold-voltage swaps, which keep every wire (the default, `TOP_ECO_SWAPS_ONLY=1`); with `TOP_ECO_SWAPS_ONLY=0` it goes on to slew, capacitance and hold repair with a route of the changed nets, which has not yet routed to the end on a routed top (`vue-eco-trial`) |
+| `make bank-hold-census`, `top-hold-census` | Every hold cell of a level's tree-stage database (or routed one, `CENSUS_STAGE=6_final` / `TOP_CENSUS_STAGE=6_final`) by the class of path it serves, each pin timed before repair, after it and at FF alone (`hold-census`) |
+| `make bank-hold-trial`, `top-hold-trial` | The tree stage again on a copy of the placed level, with `TRIAL=name TRIAL_SETTINGS='...'`, then its census |
 | `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing (2 minutes after `make signoff` in `signoff-release`) |
 | `make model` | The two Murphi models and their fault runs (outside CI, about 4 minutes) |
 

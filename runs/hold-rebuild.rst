@@ -103,4 +103,38 @@ repair after the global route. Neither build was signed off.
 
 Build C keeps the tree stage and the repair after the global route at zero
 inside the top and gives the input ports 30 ps in the flow
-(``TOP_PORT_HOLD_MARGIN``).
+(``TOP_PORT_HOLD_MARGIN``, 14 threads, 33 min from the tree stage to the
+ECO's end):
+
+* tree stage 894 endpoints to repair, 1,176 delay cells (``HB4`` 527,
+  ``HB3`` 174, ``HB2`` 251, ``HB1`` 224) and a second pass for 70 more;
+  309 endpoints after the global route; 1,769 hold cells in the routed top
+  against 3,646 (28,178 cells against 30,027);
+* the ECO found 25 hold misses (worst -7.19 ps) and mended all of them by
+  63 swaps: no slew, capacitance or hold miss in the flow's view;
+* flat timing of this top with the bank above: every bank port path met at
+  SS and FF (worst input hold +62.14 ps and output hold +28.03 ps at FF,
+  input setup +238.96 ps at SS), design worst setup +3.20 ps at SS and hold
+  +1.10 ps at FF, core skew 88.20 ps at SS and 71.48 ps at FF; the SLVT
+  share 11.6% of 188,202 cells; the scan chain, floorplan, pin, layer and
+  SRAM power checks and the scan shift simulation of both routed netlists
+  passed.
+
+Sign-off of build C failed (``SIGNOFF FAIL vue: 23 passed; failed:
+gatesim, equiv, rtl, power, ir, clocks, record``). Equivalence found two
+registers (``u_counters.u_rmw.events_seen[0]``,
+``u_ingress0.u_hash.out_data[19]``) and two bank inputs
+(``u_bank0/cfg_init[1]``, ``u_bank1/cfg_init[27]``) whose next state differs
+from the RTL, and every gate-level test failed; flat timing showed
+``u_link0/drn_data[51]`` driving ``u_bank0``'s ``init_value[1]``. The cause
+was the scan walk: where a chain's last flop drove its ``scan_out`` through
+a buffer that also fed logic (a link register's buffer that feeds a bank
+pin), the walk moved that buffer onto the chain's new last flop, and the
+logic behind it with it. The bank has no such buffer, and its equivalence
+and gate-level runs passed. The walk now moves only the part of the way to
+``scan_out`` whose buffers drive nothing else, and it checks that every load
+but the scan inputs and ``scan_out`` keeps its driver, stopping the flow
+(``FLW-946``) where one does not. The clock-pin slew check also failed on one
+pin (102 ps at TT on ``u_link5/bank_req_value[17]``, limit 60 ps).
+
+Build D runs the corrected walk.

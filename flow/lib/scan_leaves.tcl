@@ -57,12 +57,12 @@ proc vue_scan_next {net} {
   return ""
 }
 
-# The load on net that leads to the port, directly or through buffers, with
-# the buffers on the way.
+# The loads that lead from net to the port, directly or through buffers: the
+# first is a load on net, the last the port.
 proc vue_scan_tail {net port} {
   foreach bterm [$net getBTerms] {
     if {$bterm eq $port} {
-      return [list $bterm {}]
+      return [list $bterm]
     }
   }
   foreach term [$net getITerms] {
@@ -73,10 +73,86 @@ proc vue_scan_tail {net port} {
     if {$out eq "" || [$out getNet] eq "NULL"} continue
     set found [vue_scan_tail [$out getNet] $port]
     if {$found ne ""} {
-      return [list $term [concat [list $inst] [lindex $found 1]]]
+      return [concat [list $term] $found]
     }
   }
   return ""
+}
+
+# The first load on the way to the port from which every buffer drives the
+# next load alone. The chain's new last flop takes that load: a buffer that
+# also drives logic stays on the old flop (on the top, the last flop of a
+# chain was often a link register whose buffer feeds a bank pin as well).
+proc vue_scan_tail_load {loads} {
+  set chosen [expr {[llength $loads] - 1}]
+  for {set i [expr {[llength $loads] - 2}]} {$i >= 0} {incr i -1} {
+    set inst [[lindex $loads $i] getInst]
+    set out [[vue_scan_output $inst] getNet]
+    set count [llength [$out getBTerms]]
+    foreach term [$out getITerms] {
+      if {[$term isInputSignal]} {
+        incr count
+      }
+    }
+    if {$count != 1} break
+    set chosen $i
+  }
+  return [lindex $loads $chosen]
+}
+
+# Every load other than a scan input, on the nets that a flop's QN drives
+# directly or through buffers, with the instance that drives its net.
+proc vue_scan_load_drivers {flops} {
+  set drivers {}
+  foreach flop $flops {
+    set pending [list [[$flop findITerm QN] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      if {$net eq "NULL"} continue
+      set driver "-"
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [[$term getInst] getName]
+        }
+      }
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} continue
+        set inst [$term getInst]
+        if {[[$term getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential]} continue
+        dict set drivers "[$inst getName]/[[$term getMTerm] getName]" $driver
+        if {[vue_scan_is_buffer $inst]} {
+          lappend pending [[vue_scan_output $inst] getNet]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+          dict set drivers [$bterm getName] $driver
+        }
+      }
+    }
+  }
+  return $drivers
+}
+
+proc vue_scan_driver_of {key} {
+  set block [ord::get_db_block]
+  if {[string first / $key] < 0} {
+    set net [[$block findBTerm $key] getNet]
+  } else {
+    set slash [string last / $key]
+    set inst [$block findInst [string range $key 0 [expr {$slash - 1}]]]
+    set net [[$inst findITerm [string range $key [expr {$slash + 1}] end]] getNet]
+  }
+  if {$net eq "NULL"} {
+    return "-"
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [[$term getInst] getName]
+    }
+  }
+  return "-"
 }
 
 proc vue_scan_leaf {flop} {
@@ -184,7 +260,8 @@ proc vue_scan_leaf_order {} {
     if {$tail eq ""} {
       utl::error FLW 941 "Scan chain $index: the last flop [[lindex $flops end] getName] does not reach [$out_port getName]."
     }
-    set tail_term [lindex $tail 0]
+    set tail_term [vue_scan_tail_load $tail]
+    set drivers_before [vue_scan_load_drivers $flops]
 
     set leaves {}
     foreach flop $flops {
@@ -243,6 +320,13 @@ proc vue_scan_leaf_order {} {
           set changed 1
           break
         }
+      }
+    }
+
+    # No load but the scan inputs and scan_out may have changed its driver.
+    dict for {key driver} $drivers_before {
+      if {[vue_scan_driver_of $key] ne $driver} {
+        utl::error FLW 946 "Scan chain [expr {$index - 1}]: $key was driven by $driver and is now driven by [vue_scan_driver_of $key]."
       }
     }
 

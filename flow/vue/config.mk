@@ -133,6 +133,11 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0
 export TOP_HOLD_SIZING = 1
 export HOLD_SIZING_FLOOR = 5
+# The input ports keep 30 ps of hold in the flow (cts.tcl): the update ports'
+# skid registers came up to 71 ps after the mean once routed, and with 0 and
+# 5 ps after the global route they missed by up to 19.4 and 13.9 ps after
+# the ECO (runs/hold-rebuild.rst).
+export TOP_PORT_HOLD_MARGIN = 30
 export SCAN_LEAF_ORDER = 1
 
 # Routing

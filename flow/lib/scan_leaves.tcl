@@ -135,6 +135,13 @@ proc vue_scan_load_drivers {flops} {
   return $drivers
 }
 
+proc vue_scan_term_key {term} {
+  if {[catch {$term getInst} inst]} {
+    return [$term getName]
+  }
+  return "[$inst getName]/[[$term getMTerm] getName]"
+}
+
 proc vue_scan_driver_of {key} {
   set block [ord::get_db_block]
   if {[string first / $key] < 0} {
@@ -142,6 +149,10 @@ proc vue_scan_driver_of {key} {
   } else {
     set slash [string last / $key]
     set inst [$block findInst [string range $key 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      # A hop buffer, removed once it drove nothing
+      return removed
+    }
     set net [[$inst findITerm [string range $key [expr {$slash + 1}] end]] getNet]
   }
   if {$net eq "NULL"} {
@@ -323,9 +334,12 @@ proc vue_scan_leaf_order {} {
       }
     }
 
-    # No load but the scan inputs and scan_out may have changed its driver.
+    # No load but the scan inputs and the one on the way to scan_out that
+    # the new last flop took may have changed its driver.
+    dict unset drivers_before [vue_scan_term_key $tail_term]
     dict for {key driver} $drivers_before {
-      if {[vue_scan_driver_of $key] ne $driver} {
+      set now [vue_scan_driver_of $key]
+      if {$now ne $driver && $now ne "removed"} {
         utl::error FLW 946 "Scan chain [expr {$index - 1}]: $key was driven by $driver and is now driven by [vue_scan_driver_of $key]."
       }
     }

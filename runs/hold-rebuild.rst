@@ -137,4 +137,29 @@ but the scan inputs and ``scan_out`` keeps its driver, stopping the flow
 (``FLW-946``) where one does not. The clock-pin slew check also failed on one
 pin (102 ps at TT on ``u_link5/bank_req_value[17]``, limit 60 ps).
 
-Build D runs the corrected walk.
+.. image:: hold-rebuild-vue-c.png
+   :alt: Routed top of build C
+
+Hold cells of the routed top of build C by class (census,
+``make top-hold-census TOP_CENSUS_STAGE=6_final``):
+
+================================  =====  =====
+Class                             1.0    C
+================================  =====  =====
+Scan hop, one clock leaf             74      1
+Scan hop, across leaves           2,338    370
+Register to register                515    464
+Other (top input port to register)  719    934
+Total                             3,646  1,769
+================================  =====  =====
+
+The input ports now take the most: 934 cells for the 30 ps that their skid
+registers' late routed clock asks. The count of a third of 1.0's (1,215)
+is not met by build C.
+
+Build D runs the corrected walk, from the bank's tree stage on (the walk is
+one of the bank's tree-stage inputs, so the bank was rebuilt with it and
+gave the same chains: 522 hops across leaves, 17,432 um). The walk's check
+(``FLW-946``) has stopped the flow once, on a load that it should have
+allowed (the bank's ``scan_out[0]`` buffer); it has not yet been seen to
+stop on a walk that changes logic.

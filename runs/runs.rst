@@ -359,3 +359,13 @@ or DRC figure. Each row names its record in this folder.
      - 0 (router)
      - update ports' skid registers 71 ps after the mean
      - ``hold-rebuild.rst``
+   * - Top rebuilt with the flow of 1.1, input ports 30 ps (build C)
+     - ``vue``
+     - GDS and ECO, full sign-off (SIGNOFF FAIL: equivalence and gate-level simulation, from the scan walk's move of a shared buffer)
+     - +3.20 (flat, SS)
+     - 0
+     - +1.10 (flat, FF)
+     - 0
+     - 0 (router)
+     - 1,769 hold cells; 188,202 cells over both levels
+     - ``hold-rebuild.rst``

@@ -20,15 +20,15 @@ vue_bank,bench_cycles,14411
 vue_bank,bench_saturated_end_ns,4315.2
 vue_bank,bench_saturated_start_ns,1113
 vue_bank,bench_updates_per_cycle,3.254
-vue_bank,cell_area_um2,3091.05
+vue_bank,cell_area_um2,2904.82
 vue_bank,core_area_um2,10723.4
 vue_bank,die_area_um2,11138.7
 vue_bank,excepted_endpoints,0
 vue_bank,exceptions,2
-vue_bank,hold_slack_ns,0.00047
+vue_bank,hold_slack_ns,0.001099
 vue_bank,period_ns,0.889
-vue_bank,power_mw,17.9795
-vue_bank,setup_slack_ns,0.008984
+vue_bank,power_mw,17.9449
+vue_bank,setup_slack_ns,0.008083
 vue_bank,synth_cells,19462
 vue_bank,timed_endpoints,13428
-vue_bank,wire_length_um,130253
+vue_bank,wire_length_um,134830

@@ -46,8 +46,15 @@ misses by threshold-voltage swaps before its final database
   (`hold-rebuild`).
 - The top: two builds with no margin on its ports (A, B) missed hold on the
   update ports' skid registers by up to 19.4 ps after the ECO and were not
-  signed off (`hold-rebuild`). Build C gives the input ports 30 ps in the
-  flow; its result is in `hold-rebuild`.
+  signed off. Build C, with 30 ps on the input ports, met timing in the
+  flow and in flat timing (every bank port path at SS and FF; design worst
+  setup +3.20 ps, hold +1.10 ps; core skew 88.20 ps) with 1,769 hold cells
+  against 3,646 and 188,202 cells over both levels against 211,147, but its
+  sign-off failed equivalence and gate-level simulation: the scan walk had
+  moved a buffer that also fed logic. The walk is corrected and checks
+  every functional load's driver; build D, with it, had not finished at
+  this commit (`hold-rebuild`). The top's count target (a third of 3,646,
+  at most 1,215) is not met: the input ports take 934 of build C's cells.
 - Not yet run for 1.1: the release run (`make signoff` from a clean
   checkout, `make handoff`, `signoff run --release`).
 

@@ -246,7 +246,8 @@ the corner's mean, which was 0.1 ps; that change was dropped.) In
 The flow
 --------
 
-Both levels now repair hold to zero (the bank keeps 10 ps on its ports),
+Both levels now repair hold to zero (the bank keeps 10 ps on its ports, and
+the top, after the builds of ``hold-rebuild``, 30 ps on its input ports),
 take the ``HB`` delay cells with a second pass of ``BUFx2`` and size each
 delay cell to its path (``flow/lib/hold_cells.tcl``), and walk each scan
 chain again once the tree is built, taking the nearest flop left on the

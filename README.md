@@ -55,6 +55,8 @@ misses by threshold-voltage swaps before its final database
   every functional load's driver; build D, with it, had not finished at
   this commit (`hold-rebuild`). The top's count target (a third of 3,646,
   at most 1,215) is not met: the input ports take 934 of build C's cells.
+  It stands in `signoff/pending` as the project's row
+  `release-1.1:top_hold_cells`.
 - Not yet run for 1.1: the release run (`make signoff` from a clean
   checkout, `make handoff`, `signoff run --release`).
 

@@ -159,7 +159,16 @@ is not met by build C.
 
 Build D runs the corrected walk, from the bank's tree stage on (the walk is
 one of the bank's tree-stage inputs, so the bank was rebuilt with it and
-gave the same chains: 522 hops across leaves, 17,432 um). The walk's check
+gave the same chains: 522 hops across leaves, 17,432 um). That bank was
+routed on 14 threads, as ``make signoff`` routes it, where the bank above
+was routed on 12, and the route came out otherwise: the final step made
+107 swaps (worst hold -10.07 to +0.45 ps in the flow), and sign-off missed
+setup at SS by 1.46 ps on one endpoint, ``u_rmw.forward_w`` to
+``u_rmw.s3_data[10]/D`` (``SIGNOFF FAIL vue_bank: 28 passed; failed:
+slack``). The bank's final step mends hold only; it needs the top ECO's
+setup swaps as well before the release run. The top of build D (tree stage:
+957 endpoints, 1,217 delay cells and a second pass for 46; scan hops across
+leaves 3,014 -> 1,194) was still in its flow at this commit. The walk's check
 (``FLW-946``) has stopped the flow once, on a load that it should have
 allowed (the bank's ``scan_out[0]`` buffer); it has not yet been seen to
 stop on a walk that changes logic.

@@ -57,6 +57,11 @@ misses by threshold-voltage swaps before its final database
   at most 1,215) is not met: the input ports take 934 of build C's cells.
   It stands in `signoff/pending` as the project's row
   `release-1.1:top_hold_cells`.
+- The bank rebuilt inside build D, routed on 14 threads as `make signoff`
+  routes it, missed setup at SS by 1.46 ps on one endpoint
+  (`u_rmw.forward_w` to `u_rmw.s3_data[10]`); the bank's final step mends
+  hold by swaps but not setup, and must take the ECO's setup swaps before
+  the release run (`hold-rebuild`).
 - Not yet run for 1.1: the release run (`make signoff` from a clean
   checkout, `make handoff`, `signoff run --release`).
 

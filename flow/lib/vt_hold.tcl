@@ -1,4 +1,4 @@
-# Hold mended by threshold-voltage swaps on a routed database
+# Hold and setup mended by threshold-voltage swaps on a routed database
 #
 # A cell swapped for its twin of another threshold voltage keeps its outline
 # and pins, so the routed wires stand as they are. On each endpoint whose
@@ -91,6 +91,68 @@ proc vt_hold_swaps {} {
       if {$launcher ne "" && [get_property [vt_pin $endpoint] slack_min] < $::vt_margin
           && [info commands vt_launch_clock_swaps] ne ""} {
         lappend swaps {*}[vt_launch_clock_swaps $endpoint $launcher]
+      }
+    }
+    if {[llength $swaps] == $before} break
+  }
+  return $swaps
+}
+
+
+# Setup by threshold-voltage swaps
+# The same walk on each missing endpoint's worst path at SS, a step faster
+# (RVT to LVT to SLVT) where the hold slack through the cell stays at 10 ps
+# or more. A swap that leaves the endpoint no better is undone.
+proc vt_faster_twin {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base vt]} {
+    return ""
+  }
+  set name ${base}_ASAP7_75t_[dict get {R L L SL} $vt]
+  if {![llength [get_lib_cells -quiet */$name]]} {
+    return ""
+  }
+  return $name
+}
+
+proc vt_setup_swaps {} {
+  set swaps {}
+  for {set round 1} {$round <= 8} {incr round} {
+    set endpoints [lmap end [find_timing_paths -path_delay max -group_path_count 500 \
+      -endpoint_path_count 1 -slack_max $::vt_margin] {get_full_name [[$end path] pin]}]
+    if {![llength $endpoints]} break
+    set before [llength $swaps]
+    foreach endpoint $endpoints {
+      set tried {}
+      foreach name [vt_path_pins $endpoint max] {
+        if {[get_property [vt_pin $endpoint] slack_max] >= $::vt_margin} break
+        set pin [get_pins -quiet $name]
+        if {![llength $pin]} {
+          if {$name eq $endpoint} continue
+          break
+        }
+        set inst [$pin instance]
+        if {$inst eq "NULL"} break
+        set cell [get_property $inst ref_name]
+        set launch 0
+        if {![string match *_ASAP7_75t_* $cell] || [regexp {^(DFF|SDF|DLL|DHL|ICG|ASYNC)} $cell]} {
+          if {$name eq $endpoint} continue
+          if {![regexp {^(DFF|SDF)} $cell] || [get_property $pin direction] ne "output"} break
+          set launch 1
+        }
+        if {[get_property $pin direction] ne "output"} continue
+        set inst_name [get_full_name $inst]
+        if {[dict exists $tried $inst_name]} continue
+        dict set tried $inst_name 1
+        set twin [vt_faster_twin $cell]
+        if {$twin eq ""} continue
+        set setup [get_property [vt_pin $endpoint] slack_max]
+        replace_cell $inst_name $twin
+        if {[get_property [get_pins $name] slack_min] < 10 || [get_property [vt_pin $endpoint] slack_max] <= $setup} {
+          replace_cell $inst_name $cell
+        } else {
+          lappend swaps [list $inst_name $cell $twin]
+        }
+        if {$launch} break
       }
     }
     if {[llength $swaps] == $before} break

@@ -34,13 +34,21 @@ foreach corner $::env(CORNERS) {
 set ::vt_margin 2
 set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set swaps [vt_hold_swaps]
+# Setup, by swaps a step faster where hold keeps 10 ps through the cell: the
+# bank routed on 14 threads missed setup at SS by 1.46 ps on one endpoint.
+set before_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set setup_swaps [vt_setup_swaps]
+set after_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+utl::info FLW 927 [format "Setup swaps: %d cells a step faster; worst setup %.2f -> %.2f ps." \
+  [llength $setup_swaps] $before_setup $after_setup]
 set after_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set short [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
 utl::info FLW 926 [format "Hold swaps: %d cells a step slower; worst hold %.2f -> %.2f ps, %d endpoints under zero." \
   [llength $swaps] $before_hold $after_hold $short]
 set file [open $::env(REPORTS_DIR)/6_0_hold_swaps.rpt w]
 puts $file [format "Worst hold before %.2f ps, after %.2f ps; %d endpoints under zero after." $before_hold $after_hold $short]
-foreach swap $swaps {
+puts $file [format "Worst setup before %.2f ps, after %.2f ps." $before_setup $after_setup]
+foreach swap [concat $swaps $setup_swaps] {
   puts $file [join $swap "\t"]
 }
 close $file

@@ -165,8 +165,12 @@ was routed on 12, and the route came out otherwise: the final step made
 107 swaps (worst hold -10.07 to +0.45 ps in the flow), and sign-off missed
 setup at SS by 1.46 ps on one endpoint, ``u_rmw.forward_w`` to
 ``u_rmw.s3_data[10]/D`` (``SIGNOFF FAIL vue_bank: 28 passed; failed:
-slack``). The bank's final step mends hold only; it needs the top ECO's
-setup swaps as well before the release run. The top of build D (tree stage:
+slack``). The bank's final step mended hold only. It now runs the top ECO's
+setup swaps as well (``vt_setup_swaps``, moved to ``flow/lib/vt_hold.tcl``):
+on this bank one swap (``place2736``, ``BUFx2`` LVT to SLVT) took the endpoint
+to +6.81 ps at SS with the committed SDC. In the flow's own session, which
+leaves ``scan_en`` free, the step reads a worst setup of -969.80 ps on a
+path that sign-off does not time in that form; the swaps leave it alone. The top of build D (tree stage:
 957 endpoints, 1,217 delay cells and a second pass for 46; scan hops across
 leaves 3,014 -> 1,194) was still in its flow at this commit. The walk's check
 (``FLW-946``) has stopped the flow once, on a load that it should have

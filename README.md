@@ -59,9 +59,9 @@ misses by threshold-voltage swaps before its final database
   `release-1.1:top_hold_cells`.
 - The bank rebuilt inside build D, routed on 14 threads as `make signoff`
   routes it, missed setup at SS by 1.46 ps on one endpoint
-  (`u_rmw.forward_w` to `u_rmw.s3_data[10]`); the bank's final step mends
-  hold by swaps but not setup, and must take the ECO's setup swaps before
-  the release run (`hold-rebuild`).
+  (`u_rmw.forward_w` to `u_rmw.s3_data[10]`). The bank's final step now
+  mends setup too, by the ECO's swaps a step faster: one swap took that
+  endpoint to +6.81 ps at SS with the committed SDC (`hold-rebuild`).
 - Not yet run for 1.1: the release run (`make signoff` from a clean
   checkout, `make handoff`, `signoff run --release`).
 

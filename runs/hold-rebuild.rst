@@ -168,9 +168,12 @@ setup at SS by 1.46 ps on one endpoint, ``u_rmw.forward_w`` to
 slack``). The bank's final step mended hold only. It now runs the top ECO's
 setup swaps as well (``vt_setup_swaps``, moved to ``flow/lib/vt_hold.tcl``):
 on this bank one swap (``place2736``, ``BUFx2`` LVT to SLVT) took the endpoint
-to +6.81 ps at SS with the committed SDC. In the flow's own session, which
-leaves ``scan_en`` free, the step reads a worst setup of -969.80 ps on a
-path that sign-off does not time in that form; the swaps leave it alone. The top of build D (tree stage:
+to +6.81 ps at SS with the committed SDC. The step's own figure for the worst setup
+(``FLW-927``, from ``sta::worst_slack_cmd max``) read -969.80 ps before and
+after, which no path bears out: ``report_checks`` on the same final database
+and SDC in the flow's session reads +2.83 ps (``scan_en`` to an SE pin). That
+figure is unexplained and is not used; the swaps choose their endpoints by
+``find_timing_paths``. The top of build D (tree stage:
 957 endpoints, 1,217 delay cells and a second pass for 46; scan hops across
 leaves 3,014 -> 1,194) was still in its flow at this commit. The walk's check
 (``FLW-946``) has stopped the flow once, on a load that it should have

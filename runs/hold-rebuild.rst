@@ -173,7 +173,13 @@ to +6.81 ps at SS with the committed SDC. The step's own figure for the worst se
 after, which no path bears out: ``report_checks`` on the same final database
 and SDC in the flow's session reads +2.83 ps (``scan_en`` to an SE pin). That
 figure is unexplained and is not used; the swaps choose their endpoints by
-``find_timing_paths``. The top of build D (tree stage:
+``find_timing_paths``.
+
+``signoff run signoff/vue_bank.toml -j 4 --record`` on that bank:
+``SIGNOFF PASS vue_bank: 28 passed`` (setup +6.81 ps at SS, hold +0.455 ps,
+workload power 17.94 mW, IR drop 0.41%, port skew 35.0 ps, 20,003 cells,
+cell area 2,904.8 um2, wire 134,806 um); ``runs/signoff.csv`` took its
+figures. The top of build D (tree stage:
 957 endpoints, 1,217 delay cells and a second pass for 46; scan hops across
 leaves 3,014 -> 1,194) was still in its flow at this commit. The walk's check
 (``FLW-946``) has stopped the flow once, on a load that it should have

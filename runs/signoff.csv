@@ -25,10 +25,10 @@ vue_bank,core_area_um2,10723.4
 vue_bank,die_area_um2,11138.7
 vue_bank,excepted_endpoints,0
 vue_bank,exceptions,2
-vue_bank,hold_slack_ns,0.001099
+vue_bank,hold_slack_ns,0.000455
 vue_bank,period_ns,0.889
-vue_bank,power_mw,17.9449
-vue_bank,setup_slack_ns,0.008083
+vue_bank,power_mw,17.9435
+vue_bank,setup_slack_ns,0.006807
 vue_bank,synth_cells,19462
 vue_bank,timed_endpoints,13428
-vue_bank,wire_length_um,134830
+vue_bank,wire_length_um,134806

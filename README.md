@@ -38,12 +38,12 @@ misses by threshold-voltage swaps before its final database
 (`hold-census`). What stands:
 
 - The bank, rebuilt with this flow: 422 hold cells against 3,065 (routed),
-  20,003 cells against 22,640, cell area 2,904.8 against 3,091.0 um2, setup
-  +8.08 ps, hold +1.10 ps, workload power 17.94 mW against 17.98 mW. Its
-  sign-off passed every check but `record` (cell area and wire length moved
-  past 2% from release 1.0's recorded figures, which a run of record
-  rewrites): `SIGNOFF FAIL vue_bank: 28 passed; failed: record`
-  (`hold-rebuild`).
+  20,003 cells against 22,640, cell area 2,904.8 against 3,091.0 um2,
+  workload power 17.94 mW against 17.98 mW. Routed on 14 threads, as `make
+  signoff` routes it, and with the final step's setup swaps:
+  `signoff run signoff/vue_bank.toml --record` printed `SIGNOFF PASS
+  vue_bank: 28 passed` (setup +6.81 ps, hold +0.455 ps, IR drop 0.41%, port
+  skew 35.0 ps), and `runs/signoff.csv` holds its figures (`hold-rebuild`).
 - The top: two builds with no margin on its ports (A, B) missed hold on the
   update ports' skid registers by up to 19.4 ps after the ECO and were not
   signed off. Build C, with 30 ps on the input ports, met timing in the

@@ -181,7 +181,12 @@ workload power 17.94 mW, IR drop 0.41%, port skew 35.0 ps, 20,003 cells,
 cell area 2,904.8 um2, wire 134,806 um); ``runs/signoff.csv`` took its
 figures. The top of build D (tree stage:
 957 endpoints, 1,217 delay cells and a second pass for 46; scan hops across
-leaves 3,014 -> 1,194) was still in its flow at this commit. The walk's check
+leaves 3,014 -> 1,194) was still in its flow at this commit. Twice in this
+work a top flow started again from synthesis at its finish stage: ORFS
+compares the dates of the bank's views with its own results, and the bank's
+final step and views had been written again while the top ran. The stage
+hashes of ``make`` see content, ORFS sees dates; a top build must not run
+while the bank's views are rewritten. The walk's check
 (``FLW-946``) has stopped the flow once, on a load that it should have
 allowed (the bank's ``scan_out[0]`` buffer); it has not yet been seen to
 stop on a walk that changes logic.

@@ -181,7 +181,42 @@ workload power 17.94 mW, IR drop 0.41%, port skew 35.0 ps, 20,003 cells,
 cell area 2,904.8 um2, wire 134,806 um); ``runs/signoff.csv`` took its
 figures. The top of build D (tree stage:
 957 endpoints, 1,217 delay cells and a second pass for 46; scan hops across
-leaves 3,014 -> 1,194) was still in its flow at this commit. Twice in this
+leaves 3,014 -> 1,194) then ran to its ECO (14 threads): 419 endpoints
+after the global route, 33 hold misses before the ECO's swaps (worst
+-7.33 ps at FF) and none after its 94 swaps, register spread 48.3 ps at SS
+and 52.5 ps at FF after its clock swaps.
+
+``signoff run signoff/vue.toml -j 14 -D top=d30eco`` on build D with the
+bank above: 29 checks passed and ``record`` failed on the cell area alone
+(4,397.2 against 1.0's recorded 4,543.0 um2): setup +3.33 ps at SS, hold
++1.07 ps at FF, workload power 158.30 mW (158.50 in 1.0), IR drop 1.29%,
+port skew 30.5 ps, clock slew 42.8 ps at TT, 28,612 cells, wire 453,347 um.
+Equivalence, gate-level simulation, DRC and LVS passed.
+
+Flat timing of build D with the bank: every bank port path met at SS and FF
+(worst input hold +53.45 ps and output hold +30.16 ps at FF, input setup
++247.70 ps at SS), core skew 94.14 ps at SS and 76.77 ps at FF. Its own
+figure of the design's worst setup read -3.58 ps at SS, on ``upd1_valid`` to
+``u_ingress1.u_port.out_data[47]/D``, a top port path that flat timing counts
+from the mean arrival over both levels' 30,225 registers (500.0 ps there)
+while the top's sign-off counts it from the top's own mean and passes it;
+the path carries a hold buffer of 84.6 ps behind a slow net. The SLVT
+share was 11.5% of 188,636 cells; scan chains, floorplan, pins, layers, SRAM
+power and the scan shift simulation of both routed netlists passed.
+
+Hold cells of the routed top of build D by class (census):
+
+================================  =====  =====
+Class                             1.0    D
+================================  =====  =====
+Scan hop, one clock leaf             74      0
+Scan hop, across leaves           2,338    432
+Register to register                515    464
+Other (top input port to register)  719  1,267
+Total                             3,646  2,163
+================================  =====  =====
+
+Twice in this
 work a top flow started again from synthesis at its finish stage: ORFS
 compares the dates of the bank's views with its own results, and the bank's
 final step and views had been written again while the top ran. The stage

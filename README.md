@@ -45,18 +45,22 @@ misses by threshold-voltage swaps before its final database
   vue_bank: 28 passed` (setup +6.81 ps, hold +0.455 ps, IR drop 0.41%, port
   skew 35.0 ps), and `runs/signoff.csv` holds its figures (`hold-rebuild`).
 - The top: two builds with no margin on its ports (A, B) missed hold on the
-  update ports' skid registers by up to 19.4 ps after the ECO and were not
-  signed off. Build C, with 30 ps on the input ports, met timing in the
-  flow and in flat timing (every bank port path at SS and FF; design worst
-  setup +3.20 ps, hold +1.10 ps; core skew 88.20 ps) with 1,769 hold cells
-  against 3,646 and 188,202 cells over both levels against 211,147, but its
-  sign-off failed equivalence and gate-level simulation: the scan walk had
-  moved a buffer that also fed logic. The walk is corrected and checks
-  every functional load's driver; build D, with it, had not finished at
-  this commit (`hold-rebuild`). The top's count target (a third of 3,646,
-  at most 1,215) is not met: the input ports take 934 of build C's cells.
-  It stands in `signoff/pending` as the project's row
-  `release-1.1:top_hold_cells`.
+  update ports' skid registers by up to 19.4 ps after the ECO; build C, with
+  30 ps on the input ports, met timing but failed equivalence, since the scan
+  walk had moved a buffer that also fed logic (walk corrected, and it now
+  checks every functional load's driver). Build D, with the corrected walk on
+  the bank above: `signoff run signoff/vue.toml -D top=d30eco` passed 29
+  checks and failed `record` on the cell area alone (4,397.2 against 1.0's
+  4,543.0 um2); setup +3.33 ps, hold +1.07 ps, workload power 158.30 mW
+  against 158.50, IR drop 1.29%. Flat timing met every bank port path at SS
+  and FF with core skew 94.14 ps; every project check passed
+  (`hold-rebuild`).
+- Hold cells, 1.0 to this flow: bank 3,065 to 422, top 3,646 to 2,163; over
+  the top and eight banks 211,147 to 188,636 cells (the specification's
+  estimate is about 186,000). The top's count target (at most 1,215) is not
+  met: its input ports take 1,267 cells for the 30 ps that the skid
+  registers' late routed clock asks. It stands in `signoff/pending` as the
+  project's row `release-1.1:top_hold_cells`.
 - The bank rebuilt inside build D, routed on 14 threads as `make signoff`
   routes it, missed setup at SS by 1.46 ps on one endpoint
   (`u_rmw.forward_w` to `u_rmw.s3_data[10]`). The bank's final step now

@@ -369,3 +369,13 @@ or DRC figure. Each row names its record in this folder.
      - 0 (router)
      - 1,769 hold cells; 188,202 cells over both levels
      - ``hold-rebuild.rst``
+   * - Top rebuilt with the flow of 1.1, corrected scan walk (build D, 14 threads), on the bank routed on 14 threads
+     - ``vue``
+     - GDS and ECO, full sign-off (29 passed; record failed on the cell area against 1.0's figure), flat timing, every project check
+     - +3.33
+     - 0
+     - +1.07
+     - 0
+     - 0 (router)
+     - 2,163 hold cells; 188,636 cells over both levels; 158.30 mW; core skew 94.14 ps at SS (flat)
+     - ``hold-rebuild.rst``

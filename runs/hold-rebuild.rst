@@ -204,6 +204,9 @@ the path carries a hold buffer of 84.6 ps behind a slow net. The SLVT
 share was 11.5% of 188,636 cells; scan chains, floorplan, pins, layers, SRAM
 power and the scan shift simulation of both routed netlists passed.
 
+.. image:: hold-rebuild-vue-d.png
+   :alt: Routed top of build D with its eight banks
+
 Hold cells of the routed top of build D by class (census):
 
 ================================  =====  =====

@@ -191,7 +191,9 @@ bank above: 29 checks passed and ``record`` failed on the cell area alone
 (4,397.2 against 1.0's recorded 4,543.0 um2): setup +3.33 ps at SS, hold
 +1.07 ps at FF, workload power 158.30 mW (158.50 in 1.0), IR drop 1.29%,
 port skew 30.5 ps, clock slew 42.8 ps at TT, 28,612 cells, wire 453,347 um.
-Equivalence, gate-level simulation, DRC and LVS passed.
+Equivalence, gate-level simulation, DRC and LVS passed. The same run with
+``--record`` printed ``SIGNOFF PASS vue: 29 passed``, and ``runs/signoff.csv``
+took its figures.
 
 Flat timing of build D with the bank: every bank port path met at SS and FF
 (worst input hold +53.45 ps and output hold +30.16 ps at FF, input setup

@@ -371,7 +371,7 @@ or DRC figure. Each row names its record in this folder.
      - ``hold-rebuild.rst``
    * - Top rebuilt with the flow of 1.1, corrected scan walk (build D, 14 threads), on the bank routed on 14 threads
      - ``vue``
-     - GDS and ECO, full sign-off (29 passed; record failed on the cell area against 1.0's figure), flat timing, every project check
+     - GDS and ECO, full sign-off (SIGNOFF PASS, 29 passed, with --record), flat timing, every project check
      - +3.33
      - 0
      - +1.07

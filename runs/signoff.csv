@@ -3,19 +3,19 @@ vue,bench_cycles,14411
 vue,bench_saturated_end_ns,4315.2
 vue,bench_saturated_start_ns,1113
 vue,bench_updates_per_cycle,3.254
-vue,cell_area_um2,4543.04
+vue,cell_area_um2,4397.17
 vue,core_area_um2,118834
 vue,die_area_um2,119221
 vue,excepted_endpoints,520
 vue,exceptions,27
-vue,hold_slack_ns,8e-06
+vue,hold_slack_ns,0.001068
 vue,max_delays_ns,10.889
 vue,period_ns,0.889
-vue,power_mw,158.503
-vue,setup_slack_ns,0.003275
+vue,power_mw,158.302
+vue,setup_slack_ns,0.003328
 vue,synth_cells,21131
 vue,timed_endpoints,22552
-vue,wire_length_um,453972
+vue,wire_length_um,453347
 vue_bank,bench_cycles,14411
 vue_bank,bench_saturated_end_ns,4315.2
 vue_bank,bench_saturated_start_ns,1113

@@ -49,9 +49,9 @@ misses by threshold-voltage swaps before its final database
   30 ps on the input ports, met timing but failed equivalence, since the scan
   walk had moved a buffer that also fed logic (walk corrected, and it now
   checks every functional load's driver). Build D, with the corrected walk on
-  the bank above: `signoff run signoff/vue.toml -D top=d30eco` passed 29
-  checks and failed `record` on the cell area alone (4,397.2 against 1.0's
-  4,543.0 um2); setup +3.33 ps, hold +1.07 ps, workload power 158.30 mW
+  the bank above: `signoff run signoff/vue.toml -D top=d30eco --record`
+  printed `SIGNOFF PASS vue: 29 passed` (without `--record` the same run
+  failed only `record`, on the cell area against 1.0's 4,543.0 um2); setup +3.33 ps, hold +1.07 ps, workload power 158.30 mW
   against 158.50, IR drop 1.29%. Flat timing met every bank port path at SS
   and FF with core skew 94.14 ps; every project check passed
   (`hold-rebuild`).

@@ -66,8 +66,12 @@ misses by threshold-voltage swaps before its final database
   (`u_rmw.forward_w` to `u_rmw.s3_data[10]`). The bank's final step now
   mends setup too, by the ECO's swaps a step faster: one swap took that
   endpoint to +6.81 ps at SS with the committed SDC (`hold-rebuild`).
+- These are working builds of commit 1f5cadf's flow, not the run of record:
+  the top of build D was built in its own flow variant on 14 threads (`make
+  signoff` takes 12), and the bank's folders were renamed into place.
 - Not yet run for 1.1: the release run (`make signoff` from a clean
-  checkout, `make handoff`, `signoff run --release`).
+  checkout, `make handoff`, `signoff run --release`), the before-and-after
+  table of that run, and the integration notes brought to it.
 
 The table below is release 1.0's. Every figure below comes from that run (`signoff-release`, commit 1e4b6b8)
 unless another run is named. The RTL is frozen at commit add9b78 (see the

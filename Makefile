@@ -39,7 +39,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
 	$(MAKE) --no-print-directory bank-final bank-views NUM_CORES=14 || status=1; \
 	$(SIGNOFF) run signoff/vue_bank.toml -j 3 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vue_bank.log 2>&1 & bank=$$!; \
-	$(MAKE) --no-print-directory top-final top-eco NUM_CORES=12 || status=1; \
+	$(MAKE) --no-print-directory top-final top-eco NUM_CORES=14 || status=1; \
 	wait $$bank || status=1; \
 	tail -1 $(SIGNOFF_LOGS)/vue_bank.log; \
 	$(SIGNOFF) run signoff/vue.toml -j 14 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vue.log 2>&1 || status=1; \

@@ -166,6 +166,23 @@ bank-check-placed-faults: bank-place
 	  { echo "check_placed passed $$miss on the faulty copy"; exit 1; }; done
 	@echo "check_placed failed the faulty copy as it should"
 
+# The scan walk's source check (FLW-946) on a placed copy whose chain tail
+# shares a buffer with logic: the flow's walk must pass it, and a walk that
+# moves the shared buffer to the new last flop must stop.
+SCAN_WALK_CASE = openroad -no_splash -exit -threads 1 $(BANK_ROOT)/tests/cases/scan_walk_shared_tail.tcl
+
+.PHONY: bank-scan-walk-faults
+bank-scan-walk-faults: bank-place
+	mkdir -p $(BANK_WORK)/check
+	SCAN_WALK_DB=$(BANK_RESULTS)/3_place.odb SCAN_WALK_RULE=flow $(SCAN_WALK_CASE) > $(BANK_WORK)/check/scan_walk_flow.log 2>&1
+	grep -q "^walk: passed" $(BANK_WORK)/check/scan_walk_flow.log || \
+	  { tail -5 $(BANK_WORK)/check/scan_walk_flow.log; echo "the flow's scan walk did not pass the shared tail"; exit 1; }
+	SCAN_WALK_DB=$(BANK_RESULTS)/3_place.odb SCAN_WALK_RULE=faulty $(SCAN_WALK_CASE) > $(BANK_WORK)/check/scan_walk_faulty.log 2>&1
+	grep -q "^walk: stopped: FLW-0946" $(BANK_WORK)/check/scan_walk_faulty.log || \
+	  { tail -5 $(BANK_WORK)/check/scan_walk_faulty.log; echo "FLW-946 passed a walk that moved the shared buffer"; exit 1; }
+	@grep -h "FLW-0946\|^Chain" $(BANK_WORK)/check/scan_walk_faulty.log
+	@echo "the scan walk's source check stopped the faulty walk as it should"
+
 # Early sign-off
 SIGNOFF ?= signoff
 
@@ -176,7 +193,7 @@ bank-signoff-early: bank-place
 # CI
 .PHONY: ci-bank
 ci-bank: bank-check-floorplan bank-check-floorplan-faults bank-check-placed bank-check-placed-faults \
-  bank-signoff-early
+  bank-scan-walk-faults bank-signoff-early
 
 # Hold-repair census and tree-stage trials
 # bank-hold-census times every pin that a chain of hold cells drives in the

@@ -101,33 +101,28 @@ proc vue_scan_tail_load {loads} {
 }
 
 # Every load other than a scan input, on the nets that a flop's QN drives
-# directly or through buffers, with the instance that drives its net.
+# directly or through buffers, with that flop as the load's source.
 proc vue_scan_load_drivers {flops} {
   set drivers {}
   foreach flop $flops {
+    set source [$flop getName]
     set pending [list [[$flop findITerm QN] getNet]]
     while {[llength $pending]} {
       set net [lindex $pending 0]
       set pending [lrange $pending 1 end]
       if {$net eq "NULL"} continue
-      set driver "-"
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver [[$term getInst] getName]
-        }
-      }
       foreach term [$net getITerms] {
         if {![$term isInputSignal]} continue
         set inst [$term getInst]
         if {[[$term getMTerm] getName] eq "SI" && [[$inst getMaster] isSequential]} continue
-        dict set drivers "[$inst getName]/[[$term getMTerm] getName]" $driver
+        dict set drivers "[$inst getName]/[[$term getMTerm] getName]" $source
         if {[vue_scan_is_buffer $inst]} {
           lappend pending [[vue_scan_output $inst] getNet]
         }
       }
       foreach bterm [$net getBTerms] {
         if {![string match scan_out* [$bterm getName]]} {
-          dict set drivers [$bterm getName] $driver
+          dict set drivers [$bterm getName] $source
         }
       }
     }
@@ -142,6 +137,9 @@ proc vue_scan_term_key {term} {
   return "[$inst getName]/[[$term getMTerm] getName]"
 }
 
+# The instance behind the load's buffers that drives it: a buffer that the
+# walk moved from one flop to another keeps its own name, so the check
+# compares sources, not drivers.
 proc vue_scan_driver_of {key} {
   set block [ord::get_db_block]
   if {[string first / $key] < 0} {
@@ -155,12 +153,24 @@ proc vue_scan_driver_of {key} {
     }
     set net [[$inst findITerm [string range $key [expr {$slash + 1}] end]] getNet]
   }
-  if {$net eq "NULL"} {
-    return "-"
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} {
-      return [[$term getInst] getName]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return "-"
+    }
+    if {![vue_scan_is_buffer $driver]} {
+      return [$driver getName]
+    }
+    set net "NULL"
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set net [$term getNet]
+      }
     }
   }
   return "-"
@@ -334,13 +344,15 @@ proc vue_scan_leaf_order {} {
       }
     }
 
-    # No load but the scan inputs and the one on the way to scan_out that
-    # the new last flop took may have changed its driver.
-    dict unset drivers_before [vue_scan_term_key $tail_term]
+    # No load but the scan inputs and those on the way to scan_out from the
+    # one that the new last flop took may have changed its source.
+    foreach term [lrange $tail [lsearch -exact $tail $tail_term] end] {
+      dict unset drivers_before [vue_scan_term_key $term]
+    }
     dict for {key driver} $drivers_before {
       set now [vue_scan_driver_of $key]
       if {$now ne $driver && $now ne "removed"} {
-        utl::error FLW 946 "Scan chain [expr {$index - 1}]: $key was driven by $driver and is now driven by [vue_scan_driver_of $key]."
+        utl::error FLW 946 "Scan chain [expr {$index - 1}]: $key was driven from $driver and is now driven from $now."
       }
     }
 

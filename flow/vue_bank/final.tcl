@@ -31,17 +31,25 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+# OpenSTA's worst slack is kept up to date incrementally, and after
+# replace_cell it read -969.80 ps at SS where the worst path had -1.46: the
+# figures are read after a full update.
+proc bank_worst_slack {delay} {
+  sta::delays_invalid
+  return [sta::time_sta_ui [sta::worst_slack_cmd $delay]]
+}
+
 set ::vt_margin 2
-set before_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set before_hold [bank_worst_slack min]
 set swaps [vt_hold_swaps]
 # Setup, by swaps a step faster where hold keeps 10 ps through the cell: the
 # bank routed on 14 threads missed setup at SS by 1.46 ps on one endpoint.
-set before_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set before_setup [bank_worst_slack max]
 set setup_swaps [vt_setup_swaps]
-set after_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set after_setup [bank_worst_slack max]
 utl::info FLW 927 [format "Setup swaps: %d cells a step faster; worst setup %.2f -> %.2f ps." \
   [llength $setup_swaps] $before_setup $after_setup]
-set after_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set after_hold [bank_worst_slack min]
 set short [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max 0]]
 utl::info FLW 926 [format "Hold swaps: %d cells a step slower; worst hold %.2f -> %.2f ps, %d endpoints under zero." \
   [llength $swaps] $before_hold $after_hold $short]

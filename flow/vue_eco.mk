@@ -4,16 +4,21 @@
 # GDS in the flow variant TOP_ECO_VARIANT, as the stage after top-final.
 
 TOP_ECO_VARIANT ?= eco
-# TOP_ECO_SWAPS_ONLY=1, the default, stops after the threshold-voltage swaps,
-# so that no wire moves, whatever misses remain. With 0 the stage goes on to
+# TOP_ECO_SWAPS_ONLY=1, the default, ends with the threshold-voltage swaps
+# and the cells below, whatever misses remain. With 0 the stage goes on to
 # repair and route the changed nets, which has not yet routed to the end on
 # a routed top (vue-eco-trial).
 TOP_ECO_SWAPS_ONLY ?= 1
 export TOP_ECO_SWAPS_ONLY
+# TOP_ECO_CELLS=1, the default, mends what the swaps leave of hold at FF and
+# of register clock slew with a few cells, and routes only their nets again
+# (flow/vue/eco_cells.tcl). A top that the swaps close keeps every wire.
+TOP_ECO_CELLS ?= 1
+export TOP_ECO_CELLS
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_BANK_GDS ?= $(TOP_ROOT)/build/vue_bank/results/asap7/vue_bank/base/6_final.gds
-TOP_ECO_INPUTS = flow/vue/eco.tcl flow/lib/vt_hold.tcl flow/vue/shift_paths.tcl flow/vue/global_route.tcl flow/vue/row_balance.tcl flow/vue/port_nets.tcl flow/vue_eco.mk $(abspath $(TOP_ECO_BANK_GDS))
+TOP_ECO_INPUTS = flow/vue/eco.tcl flow/vue/eco_cells.tcl flow/vue/fastroute.tcl flow/lib/vt_hold.tcl flow/vue/shift_paths.tcl flow/vue/global_route.tcl flow/vue/row_balance.tcl flow/vue/port_nets.tcl flow/vue_eco.mk $(abspath $(TOP_ECO_BANK_GDS))
 
 TOP_ECO_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) \
   ADDITIONAL_GDS=$(abspath $(TOP_ECO_BANK_GDS)) TOP_ECO_SOURCE=$(TOP_RESULTS)
@@ -27,7 +32,7 @@ top-eco: top-final
 	  [ -s $$$$file ] || { echo "top-eco: no $$$$file"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_ECO_RESULTS)
-	@{ echo "tools: $(TOP_TOOLS)"; echo "swaps only: $(TOP_ECO_SWAPS_ONLY)"; \
+	@{ echo "tools: $(TOP_TOOLS)"; echo "swaps only: $(TOP_ECO_SWAPS_ONLY)"; echo "cells: $(TOP_ECO_CELLS)"; \
 	   cat $(TOP_RESULTS)/top-final.sha256; \
 	   cd $(TOP_ROOT) && sha256sum $(patsubst $(TOP_ROOT)/%,%,$(TOP_ECO_INPUTS)); \
 	 } > $(TOP_ECO_RESULTS)/top-eco.sha256.new

@@ -272,7 +272,15 @@ foreach check {slew capacitance hold} {
   incr misses [lindex [dict get $before $check] 0]
 }
 set swaps_only [expr {[info exists ::env(TOP_ECO_SWAPS_ONLY)] && $::env(TOP_ECO_SWAPS_ONLY) eq "1"}]
-if {$misses == 0 || $swaps_only} {
+
+# Last misses by cells (eco_cells.tcl), with TOP_ECO_CELLS=1: hold misses
+# and register clock slews that the swaps leave, routed incrementally
+set cells_eco 0
+if {$swaps_only && [env_var_exists_and_non_empty TOP_ECO_CELLS] && $::env(TOP_ECO_CELLS)} {
+  source [file join [file dirname [info script]] eco_cells.tcl]
+  set cells_eco [expr {[vue_eco_cell_misses] > 0}]
+}
+if {($misses == 0 || $swaps_only) && !$cells_eco} {
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
   write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
   file copy -force $source_dir/6_final.spef $::env(RESULTS_DIR)/6_1_fill.spef
@@ -312,171 +320,283 @@ if {$misses == 0 || $swaps_only} {
   exit
 }
 
-# Fillers out, cells before the repairs
-remove_fillers
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-set net_pins {}
-foreach net [$block getNets] {
-  dict set net_pins [$net getName] [lsort [lmap term [$net getITerms] { $term getName }]]
-}
-
-# Repairs
-# The routed nets keep their extracted parasitics, and each net that a repair
-# makes or changes is estimated from its placement. The guides of a routed
-# database form no tree that the resizer can follow (RSZ-0074), so the global
-# route's estimate can't serve here.
-est::set_parasitics_src placement
-set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*]
-
-# Routed slews ran 30% and more over the placement estimate (417 ps on a net
-# estimated within 320 ps), so a changed net's estimate is held 30% under the
-# limit.
-repair_design -slew_margin 30 -verbose
-set design_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
-
-# Hold, with margin for the changed nets' new routes. As in the tree step,
-# no delay goes between an input port and its input buffer.
-set port_nets {}
-foreach port [$block getBTerms] {
-  if {[$port getIoType] eq "INPUT" && [$port getName] ni {clk pclk}} {
-    lappend port_nets [get_nets [[$port getNet] getName]]
+# Rounds
+# The full repair runs once. The cells of eco_cells.tcl run until nothing is
+# left for them, three rounds at most.
+set clock_moves {}
+set hold_list {}
+set total_design_cells 0
+set total_hold_cells 0
+set total_changed_nets 0
+set route_minutes 0
+set route_violations {}
+for {set round 1} {1} {incr round} {
+  # Fillers out, cells before the repairs
+  remove_fillers
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-}
-set_dont_touch $port_nets
-repair_timing -hold -hold_margin 5 -verbose
-unset_dont_touch $port_nets
-set hold_cells [expr {[llength [$block getInsts]] - [dict size $masters] - $design_cells}]
+  set net_pins {}
+  foreach net [$block getNets] {
+    dict set net_pins [$net getName] [lsort [lmap term [$net getITerms] { $term getName }]]
+  }
 
-# Placement of new and resized cells
-set locked {}
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  if {$cells_eco} {
+    # The global route keeps the routed database's guides, and only the nets
+    # that the cells change are routed again.
+    if {$round == 1} {
+      source $::env(FASTROUTE_TCL)
+      source $::env(PRE_GLOBAL_ROUTE_TCL)
+      set_dont_use $::env(DONT_USE_CELLS)
+      unset_dont_use [get_lib_cells */HB*]
     }
+    global_route -start_incremental
+    lappend clock_moves {*}[eco_clock_moves eco_${round}]
+    set design_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
+    lappend hold_list {*}[eco_hold_cells eco_${round}]
+    set hold_cells [expr {[llength [$block getInsts]] - [dict size $masters] - $design_cells}]
+    incr total_design_cells $design_cells
+    incr total_hold_cells $hold_cells
   } else {
-    dict set changed $name 1
-  }
-}
-detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-set resized [expr {[dict size $changed] - $design_cells - $hold_cells}]
 
-# Wires of changed nets
-set changed_nets 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  set name [$net getName]
-  set pins [lsort [lmap term [$net getITerms] { $term getName }]]
-  set touched [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins}]
-  foreach term [$net getITerms] {
-    if {[dict exists $changed [[$term getInst] getName]]} { set touched 1 }
-  }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed_nets
-  }
-}
-utl::info FLW 962 "ECO: $design_cells cells from the design repair, $hold_cells for hold, $resized resized; wires of $changed_nets nets removed."
+  # Repairs
+  # The routed nets keep their extracted parasitics, and each net that a repair
+  # makes or changes is estimated from its placement. The guides of a routed
+  # database form no tree that the resizer can follow (RSZ-0074), so the global
+  # route's estimate can't serve here.
+  est::set_parasitics_src placement
+  set_dont_use $::env(DONT_USE_CELLS)
+  unset_dont_use [get_lib_cells */HB*]
 
-# Guides of the changed nets
-# The incremental global route starts from the routed database's guides, which
-# leave it little free capacity, and its maze route of the changed nets ran for
-# over 30 minutes without an end. The global route is run again in whole, with
-# the route stage's settings. With every net's guides left in place, a trial
-# detailed route assigned tracks to all nets and had 23,500 violations at 30%
-# of its first pass, so only the nets without wires keep their guides.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
-foreach net [vue_port_nets] {
-  $net setDoNotTouch 0
-}
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    $net clearGuides
-  }
-}
+  # Routed slews ran 30% and more over the placement estimate (417 ps on a net
+  # estimated within 320 ps), so a changed net's estimate is held 30% under the
+  # limit.
+  repair_design -slew_margin 30 -verbose
+  set design_cells [expr {[llength [$block getInsts]] - [dict size $masters]}]
 
-# Detailed route, with the route stage's settings
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set route_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
-lappend route_args -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
-set route_start [clock seconds]
-
-# A pin of an unchanged net can lose its access points next to a new cell
-# (DRT-1231). That net's wires are removed and the route is run again.
-set route_log ""
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch { detailed_route {*}$route_args } message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} break
-  set blocked [regexp -all -inline {DRT-1231\][^\n]*?(\S+)/(\S+) \(} $route_log]
-  if {$attempt == 3 || ![llength $blocked]} {
-    error $message
-  }
-  foreach {match inst_name term_name} $blocked {
-    set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      utl::warn FLW 963 "ECO: [$net getName] routed again for its pin $inst_name/$term_name."
+  # Hold, with margin for the changed nets' new routes. As in the tree step,
+  # no delay goes between an input port and its input buffer.
+  set port_nets {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] eq "INPUT" && [$port getName] ni {clk pclk}} {
+      lappend port_nets [get_nets [[$port getNet] getName]]
     }
   }
-}
+  set_dont_touch $port_nets
+  repair_timing -hold -hold_margin 5 -verbose
+  unset_dont_touch $port_nets
+  set hold_cells [expr {[llength [$block getInsts]] - [dict size $masters] - $design_cells}]
+  incr total_design_cells $design_cells
+  incr total_hold_cells $hold_cells
+  }
 
-# Antennas, as in the route stage
-if {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
-    repair_antennas
+  # Placement of new and resized cells
+  set locked {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    } else {
+      dict set changed $name 1
+    }
+  }
+  detailed_placement {*}[env_var_or_empty DETAIL_PLACEMENT_ARGS]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set resized [expr {[dict size $changed] - $design_cells - $hold_cells}]
+
+  # Wires of changed nets
+  set changed_nets 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set name [$net getName]
+    set pins [lsort [lmap term [$net getITerms] { $term getName }]]
+    set touched [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne $pins}]
+    foreach term [$net getITerms] {
+      if {[dict exists $changed [[$term getInst] getName]]} { set touched 1 }
+    }
+    if {$touched} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed_nets
+    }
+  }
+  utl::info FLW 962 "ECO round $round: $design_cells cells from the design repair or clock repeaters, $hold_cells for hold, $resized resized; wires of $changed_nets nets removed."
+  incr total_changed_nets $changed_nets
+
+  # Guides of the changed nets
+  # The incremental global route starts from the routed database's guides, which
+  # leave it little free capacity, and its maze route of the changed nets ran for
+  # over 30 minutes without an end. The global route is run again in whole, with
+  # the route stage's settings. With every net's guides left in place, a trial
+  # detailed route assigned tracks to all nets and had 23,500 violations at 30%
+  # of its first pass, so only the nets without wires keep their guides.
+  if {$cells_eco} {
+    global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+  } else {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+    global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+    foreach net [vue_port_nets] {
+      $net setDoNotTouch 0
+    }
+  }
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+
+  # Detailed route, with the route stage's settings
+  set route_args {}
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  set route_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+  lappend route_args -output_drc $route_report -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  set route_start [clock seconds]
+
+  # Non-default rules of the clock nets
+  # A detailed route in a fresh session holds the pins of the tree's nets with
+  # a non-default rule (89 on the release run's top, double spacing) to that
+  # rule, and on the unchanged routed top it read 458 spacing markers against
+  # the VSS rails on M1 and M2, where the route stage had closed with none.
+  # Without the rules the same route read none, in 3 minutes. The rules are
+  # taken off for the route and put back after it; the clock wires stand as
+  # routed, and sign-off holds those nets to the LEF's spacing.
+  set ndr_nets {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL"} {
+      lappend ndr_nets [list $net $rule]
+      $net setNonDefaultRule NULL
+    }
+  }
+
+  # A pin of an unchanged net can lose its access points next to a new cell
+  # (DRT-1231). That net's wires are removed and the route is run again.
+  set route_log ""
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch { detailed_route {*}$route_args } message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set blocked [regexp -all -inline {DRT-1231\][^\n]*?(\S+)/(\S+) \(} $route_log]
+    if {$attempt == 3 || ![llength $blocked]} {
+      error $message
+    }
+    foreach {match inst_name term_name} $blocked {
+      set net [[[$block findInst $inst_name] findITerm $term_name] getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        utl::warn FLW 963 "ECO: [$net getName] routed again for its pin $inst_name/$term_name."
+      }
+    }
+  }
+
+  # Antennas, as in the route stage
+  set skip_antennas [expr {[info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT)}]
+  if {!$skip_antennas && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
+    for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
+      repair_antennas
+      detailed_route {*}$route_args
+    }
+  }
+  check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
+
+  # Nets that the detailed route ripped up next to the new wires
+  # The routed nets keep no guides, and in the second round 18 nets near the
+  # new cells were left without wires. Each is touched so that the
+  # incremental global route gives it guides, and the route is run again.
+  for {set attempt 1} {$attempt <= 2 && ![design_is_routed]} {incr attempt} {
+    set lost {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend lost $net
+      }
+    }
+    utl::warn FLW 968 "ECO round $round: [llength $lost] nets left without wires are routed again."
+    global_route -start_incremental
+    foreach net $lost {
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
+      set term [lindex [$net getITerms] 0]
+      $term disconnect
+      $term connect $net
+      $net setDoNotTouch $held
+    }
+    global_route -end_incremental
     detailed_route {*}$route_args
   }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
-if {![design_is_routed]} {
-  utl::error FLW 964 "ECO: the design has unrouted nets."
-}
-set route_minutes [expr {([clock seconds] - $route_start) / 60}]
+  if {![design_is_routed]} {
+    set unrouted {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unrouted "[$net getName] ([llength [$net getITerms]] pins, guides [llength [$net getGuides]])"
+      }
+    }
+    write_db $::env(RESULTS_DIR)/6_0_eco_unrouted.odb
+    utl::error FLW 964 "ECO round $round: [llength $unrouted] unrouted nets: [lrange $unrouted 0 19]"
+  }
+  incr route_minutes [expr {([clock seconds] - $route_start) / 60}]
+  foreach entry $ndr_nets {
+    lassign $entry net rule
+    $net setNonDefaultRule $rule
+  }
 
-# Fillers and supplies
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+  # Fillers and supplies
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
 
-# Figures on the routed ECO
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_1_fill.spef
-read_spef -corner slow $::env(RESULTS_DIR)/6_1_fill.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_1_fill.spef
-set after [eco_figures after]
+  # Figures on the routed ECO
+  # The extraction runs in a session of its own on the written database:
+  # extract_parasitics rewrites the wires it reads, which the next round
+  # would route on and write.
+  set script [open $::env(RESULTS_DIR)/6_1_fill_rcx.tcl w]
+  puts $script "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
+  puts $script "define_process_corner -ext_model_index 0 X"
+  puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
+  puts $script "write_spef $::env(RESULTS_DIR)/6_1_fill.spef"
+  close $script
+  exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(RESULTS_DIR)/6_1_fill_rcx.tcl \
+    >& $::env(LOG_DIR)/6_0_eco_rcx_$round.log
+  file delete $::env(RESULTS_DIR)/6_1_fill_rcx.tcl
+  read_spef -corner slow $::env(RESULTS_DIR)/6_1_fill.spef
+  read_spef -corner fast $::env(RESULTS_DIR)/6_1_fill.spef
+  set after [eco_figures after]
+
+  # The route of the cells moves a few ps of hold elsewhere (an endpoint two
+  # cells away went from +8 to 0 ps on the release run's top), and a clock pin
+  # behind a repeater takes its delay: what is left gets another round.
+  if {![file isfile $route_report]} {
+    utl::error FLW 965 "ECO: the detailed route left no report $route_report."
+  }
+  set markers [open $route_report]
+  lappend route_violations [regexp -all {violation type:} [read $markers]]
+  close $markers
+  if {!$cells_eco || $round == 3} break
+  set left [vue_eco_cell_misses]
+  utl::info FLW 967 "ECO round $round: $left hold endpoints under 1 ps at FF or clock pins over the slew limit left."
+  if {$left == 0} break
+}
+set design_cells $total_design_cells
+set hold_cells $total_hold_cells
+set changed_nets $total_changed_nets
 
 # Summary
-if {![file isfile $route_report]} {
-  utl::error FLW 965 "ECO: the detailed route left no report $route_report."
-}
-set markers [open $route_report]
-set route_violations [regexp -all {violation type:} [read $markers]]
-close $markers
 set summary [open $::env(REPORTS_DIR)/6_eco_summary.rpt w]
 puts $summary "ECO of $source_dir/6_final.odb\n"
 puts $summary [format "%-32s %-40s %s" Figure Before After]
@@ -504,9 +624,22 @@ puts $summary "Register spread at SS and FF: $spread_before ps before the clock 
 puts $summary "Bank row trunk cells swapped: $row_swaps"
 puts $summary "Setup at SS before the swaps: [dict get $before_swaps setup]; [llength $setup_swaps] cells swapped faster"
 puts $summary "Hold at FF before the threshold-voltage swaps: [dict get $before_swaps hold]; [llength $vt_swaps] cells swapped"
-puts $summary "Cells added: $design_cells by the design repair, $hold_cells for hold; $resized resized"
+if {$cells_eco} {
+  puts $summary "Register clock pins over $::eco_clock_slew_limit ps of slew at SS, moved (register, slew, behind): $clock_moves"
+  puts $summary "Hold cells (endpoint, slack before, cell, hold and setup after by estimate):"
+  foreach cell $hold_list {
+    puts $summary "  $cell"
+  }
+  set slow_after [eco_slow_clock_pins]
+  puts $summary "Register clock pins over $::eco_clock_slew_limit ps of slew at SS after the route: [llength $slow_after] [lmap entry $slow_after {list [[[lindex $entry 0] getInst] getName] [lindex $entry 1]}]"
+}
+if {$cells_eco} {
+  puts $summary "Cells added: $design_cells clock repeaters, $hold_cells for hold"
+} else {
+  puts $summary "Cells added: $design_cells by the design repair, $hold_cells for hold; $resized resized"
+}
 puts $summary "Routed nets whose wires were removed: $changed_nets"
-puts $summary "Detailed route: $route_violations violations, $route_minutes min"
+puts $summary "Detailed route: $route_violations violations (each round), $route_minutes min; rounds: $round"
 puts $summary "Run time: [expr {([clock seconds] - $eco_start) / 60}] min"
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/6_eco_summary.rpt]

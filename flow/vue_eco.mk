@@ -15,6 +15,9 @@ export TOP_ECO_SWAPS_ONLY
 # (flow/vue/eco_cells.tcl). A top that the swaps close keeps every wire.
 TOP_ECO_CELLS ?= 1
 export TOP_ECO_CELLS
+# More than one round of cells has not yet routed to the end.
+TOP_ECO_CELL_ROUNDS ?= 1
+export TOP_ECO_CELL_ROUNDS
 TOP_ECO_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_REPORTS = $(TOP_WORK)/reports/asap7/vue/$(TOP_ECO_VARIANT)
 TOP_ECO_BANK_GDS ?= $(TOP_ROOT)/build/vue_bank/results/asap7/vue_bank/base/6_final.gds
@@ -32,7 +35,7 @@ top-eco: top-final
 	  [ -s $$$$file ] || { echo "top-eco: no $$$$file"; exit 1; }; \
 	done
 	@mkdir -p $(TOP_ECO_RESULTS)
-	@{ echo "tools: $(TOP_TOOLS)"; echo "swaps only: $(TOP_ECO_SWAPS_ONLY)"; echo "cells: $(TOP_ECO_CELLS)"; \
+	@{ echo "tools: $(TOP_TOOLS)"; echo "swaps only: $(TOP_ECO_SWAPS_ONLY)"; echo "cells: $(TOP_ECO_CELLS) $(TOP_ECO_CELL_ROUNDS)"; \
 	   cat $(TOP_RESULTS)/top-final.sha256; \
 	   cd $(TOP_ROOT) && sha256sum $(patsubst $(TOP_ROOT)/%,%,$(TOP_ECO_INPUTS)); \
 	 } > $(TOP_ECO_RESULTS)/top-eco.sha256.new

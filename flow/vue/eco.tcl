@@ -321,8 +321,11 @@ if {($misses == 0 || $swaps_only) && !$cells_eco} {
 }
 
 # Rounds
-# The full repair runs once. The cells of eco_cells.tcl run until nothing is
-# left for them, three rounds at most.
+# The full repair runs once, and so do the cells of eco_cells.tcl unless
+# TOP_ECO_CELL_ROUNDS allows more. A second round on the release run's top
+# left 18 nets that its detailed route had ripped up without wires, and
+# touching them did not give them guides (runs/signoff-release-1.1.rst).
+set max_rounds [expr {[env_var_exists_and_non_empty TOP_ECO_CELL_ROUNDS] ? $::env(TOP_ECO_CELL_ROUNDS) : 1}]
 set clock_moves {}
 set hold_list {}
 set total_design_cells 0
@@ -587,7 +590,7 @@ for {set round 1} {1} {incr round} {
   set markers [open $route_report]
   lappend route_violations [regexp -all {violation type:} [read $markers]]
   close $markers
-  if {!$cells_eco || $round == 3} break
+  if {!$cells_eco || $round >= $max_rounds} break
   set left [vue_eco_cell_misses]
   utl::info FLW 967 "ECO round $round: $left hold endpoints under 1 ps at FF or clock pins over the slew limit left."
   if {$left == 0} break

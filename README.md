@@ -29,49 +29,35 @@ SS, and every project check passed (`signoff-release`). On its databases
 passed` and `SIGNOFF PASS vue: 30 passed`. `make handoff` built the
 hand-off views of both levels in 2 minutes.
 
-Release 1.1, which recovers the cells spent on hold repair, is in progress
-on this commit and is not released. Its flow repairs hold to zero inside
-each level (the bank's ports keep 10 ps, the top's input ports 30 ps), takes
-the kit's HB delay cells and sizes each to its path, walks every scan chain
-again by clock leaf once the tree is built, and mends the bank's last hold
-misses by threshold-voltage swaps before its final database
-(`hold-census`). What stands:
+Release 1.1, which recovers the cells spent on hold repair, is not released,
+and release 1.0 stands. Its flow repairs hold to zero inside each level (the
+bank's ports keep 10 ps, the top's input ports 30 ps), takes the kit's HB
+delay cells and sizes each to its path, walks every scan chain again by
+clock leaf once the tree is built, and mends the bank's last hold misses by
+threshold-voltage swaps before its final database (`hold-census`,
+`hold-rebuild`). The release run (`signoff-release-1.1`) stands as follows:
 
-- The bank, rebuilt with this flow: 422 hold cells against 3,065 (routed),
-  20,003 cells against 22,640, cell area 2,904.8 against 3,091.0 um2,
-  workload power 17.94 mW against 17.98 mW. Routed on 14 threads, as `make
-  signoff` routes it, and with the final step's setup swaps:
-  `signoff run signoff/vue_bank.toml --record` printed `SIGNOFF PASS
-  vue_bank: 28 passed` (setup +6.81 ps, hold +0.455 ps, IR drop 0.41%, port
-  skew 35.0 ps), and `runs/signoff.csv` holds its figures (`hold-rebuild`).
-- The top: two builds with no margin on its ports (A, B) missed hold on the
-  update ports' skid registers by up to 19.4 ps after the ECO; build C, with
-  30 ps on the input ports, met timing but failed equivalence, since the scan
-  walk had moved a buffer that also fed logic (walk corrected, and it now
-  checks every functional load's driver). Build D, with the corrected walk on
-  the bank above: `signoff run signoff/vue.toml -D top=d30eco --record`
-  printed `SIGNOFF PASS vue: 29 passed` (without `--record` the same run
-  failed only `record`, on the cell area against 1.0's 4,543.0 um2); setup +3.33 ps, hold +1.07 ps, workload power 158.30 mW
-  against 158.50, IR drop 1.29%. Flat timing met every bank port path at SS
-  and FF with core skew 94.14 ps; every project check passed
-  (`hold-rebuild`).
-- Hold cells, 1.0 to this flow: bank 3,065 to 422, top 3,646 to 2,163; over
-  the top and eight banks 211,147 to 188,636 cells (the specification's
-  estimate is about 186,000). The top's count target (at most 1,215) is not
-  met: its input ports take 1,267 cells for the 30 ps that the skid
-  registers' late routed clock asks. It stands in `signoff/pending` as the
-  project's row `release-1.1:top_hold_cells`.
-- The bank rebuilt inside build D, routed on 14 threads as `make signoff`
-  routes it, missed setup at SS by 1.46 ps on one endpoint
-  (`u_rmw.forward_w` to `u_rmw.s3_data[10]`). The bank's final step now
-  mends setup too, by the ECO's swaps a step faster: one swap took that
-  endpoint to +6.81 ps at SS with the committed SDC (`hold-rebuild`).
-- These are working builds of commit 1f5cadf's flow, not the run of record:
-  the top of build D was built in its own flow variant on 14 threads (`make
-  signoff` takes 12), and the bank's folders were renamed into place.
-- Not yet run for 1.1: the release run (`make signoff` from a clean
-  checkout, `make handoff`, `signoff run --release`), the before-and-after
-  table of that run, and the integration notes brought to it.
+- `make signoff` from a clean checkout of commit 34e3364 took 72 minutes
+  (1.0: 163). The bank gave `SIGNOFF PASS vue_bank: 28 passed` (setup
+  +8.08 ps, hold +1.10 ps, 17.945 mW, cell area 2,904.8 um2), with 407 hold
+  cells at the tree stage and 422 routed against 1.0's 2,936 and 3,065.
+  Over the top and eight banks the design has 187,896 cells (1.0: 211,147;
+  the specification's estimate is about 186,000).
+- The top gave `SIGNOFF FAIL vue: 27 passed; failed: slack, clocks`: hold at
+  FF -6.85 ps on five skid and scan registers of update ports 0 and 1, whose
+  gated clock runs 152 um from the tree, and clock slew 96.2 ps at TT on one
+  register (`u_link5/bank_req_value[17]`). Flat timing (core skew 81.98 ps at
+  SS) and every project check passed in the same run.
+- The ECO stage now adds cells for what its swaps leave, with an incremental
+  route (`flow/vue/eco_cells.tcl`). One round on the release run's top routed
+  clean and left hold at -1.52 ps with the clock slew met (sign-off
+  `--only slack,clocks`); a second round left 18 nets unrouted, so the stage
+  runs one round. That stage has not yet run inside `make signoff`, and
+  `make handoff` and `--release` were not run for 1.1. Both misses stand in
+  `signoff/pending` (`release-1.1:top_signoff`, `release-1.1:top_hold_cells`).
+- The scan walk's source check (FLW-946) now traces each load through
+  buffers, and a case shows it stop a faulty walk that the old check passed
+  (`scan-walk-check`, `make bank-scan-walk-faults`, in CI).
 
 The table below is release 1.0's. Every figure below comes from that run (`signoff-release`, commit 1e4b6b8)
 unless another run is named. The RTL is frozen at commit add9b78 (see the
@@ -147,7 +133,7 @@ is in this repository.
 | `make check-targets`, `check-targets-placed` | SLVT share, SRAM power, scan chains, routing layers and M6 bands, channels |
 | `make flat-timing` | Flat timing and core skew of both levels in OpenSTA, at SS and FF |
 | `make bank-final`, `make top-final` | The flow of each level to GDS, with every stage's database kept under `build/` |
-| `make top-eco` | The ECO stage on the routed top: late clock branches, the bank rows, setup and hold mended by threshold-voltage swaps, which keep every wire (the default, `TOP_ECO_SWAPS_ONLY=1`); with `TOP_ECO_SWAPS_ONLY=0` it goes on to slew, capacitance and hold repair with a route of the changed nets, which has not yet routed to the end on a routed top (`vue-eco-trial`) |
+| `make top-eco` | The ECO stage on the routed top: late clock branches, the bank rows, setup and hold mended by threshold-voltage swaps, then one round of delay cells and clock-pin moves for what the swaps leave, with an incremental route of their nets (`TOP_ECO_CELLS=1`, `TOP_ECO_CELL_ROUNDS=1`); with `TOP_ECO_SWAPS_ONLY=0` it goes on to slew, capacitance and hold repair with a route of the changed nets, which has not yet routed to the end on a routed top (`vue-eco-trial`) |
 | `make bank-hold-census`, `top-hold-census` | Every hold cell of a level's tree-stage database (or routed one, `CENSUS_STAGE=6_final` / `TOP_CENSUS_STAGE=6_final`) by the class of path it serves, each pin timed before repair, after it and at FF alone (`hold-census`) |
 | `make bank-hold-trial`, `top-hold-trial` | The tree stage again on a copy of the placed level, with `TRIAL=name TRIAL_SETTINGS='...'`, then its census |
 | `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing (2 minutes after `make signoff` in `signoff-release`) |

@@ -145,6 +145,6 @@ about eight cores in all: the function checks of each level, the bank's flow
 through placement with its checks and early sign-off, the top's synthesis
 and early sign-off on views of the bank's floorplan, and the RTL checks. Run
 one at a time on three threads each they took 43.6 minutes; with the lanes
-the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, and in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME. Each flow stage keeps the content
+the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME, and in 451 s on commit 451d101 (the ECO cells and the scan walk fault case), with an empty HOME. Each flow stage keeps the content
 hashes of its inputs, so a new checkout reuses a build folder whose inputs
 have not changed.

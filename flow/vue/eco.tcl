@@ -592,7 +592,7 @@ for {set round 1} {1} {incr round} {
   close $markers
   if {!$cells_eco || $round >= $max_rounds} break
   set left [vue_eco_cell_misses]
-  utl::info FLW 967 "ECO round $round: $left hold endpoints under 1 ps at FF or clock pins over the slew limit left."
+  utl::info FLW 967 "ECO round $round: $left hold endpoints under $::eco_hold_floor ps at FF or clock pins over the slew limit left."
   if {$left == 0} break
 }
 set design_cells $total_design_cells

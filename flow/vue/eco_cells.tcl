@@ -11,15 +11,30 @@
 # vue_eco_cell_misses counts what this step mends. vue_eco_cells moves each
 # register clock pin with more than 58 ps of slew at SS behind the nearest
 # clock repeater on its net (within 15 um), or behind a repeater of its own,
-# and then puts one delay cell in front of each hold endpoint under 1 ps at
-# FF (on the release run's top, the route of the first cells took one
-# endpoint from +0.02 to -0.01 ps). Slews on this top read at most 1% higher
-# at TT than at SS, hence the 2 ps under the limit.
+# and then puts one delay cell in front of each hold endpoint under 3 ps at
+# FF. Slews on this top read at most 1% higher at TT than at SS, hence the
+# 2 ps under the limit.
+#
+# The floor of 3 ps: in trial eco2 on the release run's top the floor was
+# given to find_timing_paths in seconds, where it takes the library's unit
+# (ps), and so stood at zero; one endpoint at +0.02 ps here read -0.01 ps at
+# sign-off (u_ingress1.u_port.skid_data[39]/SI), and that sign-off had 9
+# endpoints under 3 ps at FF.
+#
+# A moved register's data inputs have a floor and a target of their own. Its
+# clock pin joins the repeater's net after extraction, so this step times the
+# repeater without the pin's wire and load: in trial eco2 the moved register
+# u_link5/bank_req_value[17] kept its SI hold above the floor here and read
+# -1.52 ps at sign-off, its clock 47.6 ps behind vue_sink_repeater_8 at FF.
+# The estimator's own per-net estimate (est::estimate_parasitic_net) stopped
+# the session with signal 11 on that net, so the margin stands in for it.
 
 set ::eco_clock_slew_limit 58
 set ::eco_hold_target 5
-set ::eco_hold_floor 1
+set ::eco_hold_floor 3
 set ::eco_setup_floor 10
+set ::eco_moved_hold_floor 10
+set ::eco_moved_registers {}
 
 proc eco_register_clock_pins {} {
   set pins {}
@@ -50,10 +65,24 @@ proc eco_slow_clock_pins {} {
 
 proc eco_hold_endpoints {} {
   set found {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [expr {$::eco_hold_floor * 1e-12}]] {
-    lappend found [list [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]]
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $::eco_hold_floor] {
+    dict set found [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
   }
-  return $found
+  # Data inputs of the registers whose clock pins were moved
+  foreach name $::eco_moved_registers {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} continue
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $::eco_moved_hold_floor && ![dict exists $found [get_full_name $pin]]} {
+        dict set found [get_full_name $pin] $slack
+      }
+    }
+  }
+  set list {}
+  dict for {pin slack} $found {
+    lappend list [list $pin $slack]
+  }
+  return $list
 }
 
 proc vue_eco_cell_misses {} {
@@ -125,12 +154,14 @@ proc eco_clock_moves {prefix} {
       $repeater setPlacementStatus PLACED
     }
     lappend moves [list [$inst getName] [format %.1f $slew] $to]
+    lappend ::eco_moved_registers [string map {\\ {}} [$inst getName]]
   }
   return $moves
 }
 
-# One delay cell at each hold endpoint under zero, the smallest that brings
-# it to eco_hold_target with eco_setup_floor of setup left
+# One delay cell at each hold endpoint under eco_hold_floor (on a moved
+# register, eco_moved_hold_floor), the smallest that brings it to
+# eco_hold_target (eco_moved_hold_floor) with eco_setup_floor of setup left
 proc eco_hold_cells {prefix} {
   set masters {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
   set cells {}
@@ -153,8 +184,12 @@ proc eco_hold_cells {prefix} {
     set name [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
     set name [string map {\\ {}} [$name getName]]
     set chosen [lindex $masters 0]
+    set target $::eco_hold_target
+    if {[string map {\\ {}} [$inst getName]] in $::eco_moved_registers} {
+      set target $::eco_moved_hold_floor
+    }
     foreach master [lrange $masters 1 end] {
-      if {[get_property $pin slack_min] >= $::eco_hold_target} break
+      if {[get_property $pin slack_min] >= $target} break
       replace_cell $name $master
       if {[get_property $pin slack_max] < $::eco_setup_floor} {
         replace_cell $name $chosen

@@ -379,3 +379,33 @@ or DRC figure. Each row names its record in this folder.
      - 0 (router)
      - 2,163 hold cells; 188,636 cells over both levels; 158.30 mW; core skew 94.14 ps at SS (flat)
      - ``hold-rebuild.rst``
+   * - Release run of 1.1, first attempt (``make signoff``, clean checkout of 34e3364)
+     - both
+     - GDS, full sign-off (SIGNOFF PASS vue_bank 28; SIGNOFF FAIL vue 27: hold and one clock slew), flat timing, every project check
+     - +5.67 (top)
+     - 0
+     - -6.85 (top)
+     - 0
+     - 0
+     - 187,896 cells over both levels; 72 min
+     - ``signoff-release-1.1.rst``
+   * - ECO cells on that top, trials eco2 (floor passed in seconds) and eco3 (floor 3 ps, moved register held to 10 ps)
+     - ``vue``
+     - ECO, sign-off ``--only slack,clocks``
+     - +5.50 (eco3)
+     - 0
+     - -1.52 (eco2), +2.81 (eco3)
+     - 0
+     - 0 (router)
+     - 5 and 14 hold cells; one clock pin moved
+     - ``signoff-release-1.1.rst``
+   * - Release run of 1.1 (``make signoff``, clean checkout of 4f09336), ``make handoff``, ``--release``
+     - both
+     - GDS, full sign-off (SIGNOFF PASS vue_bank 28 and vue 29; --release PASS 29 and 30), flat timing, every project check
+     - +8.08 (bank), +5.17 (top)
+     - 0
+     - +1.10 (bank), +3.10 (top); flat design -2.09 at FF on top input ports
+     - 0
+     - 0
+     - 187,911 cells over both levels; hold cells 422 (bank) and 1,462 (top), routed; 17.94 and 158.4 mW; 80 min
+     - ``signoff-release-1.1.rst``

@@ -3,19 +3,19 @@ vue,bench_cycles,14411
 vue,bench_saturated_end_ns,4315.2
 vue,bench_saturated_start_ns,1113
 vue,bench_updates_per_cycle,3.254
-vue,cell_area_um2,4397.17
+vue,cell_area_um2,4336.37
 vue,core_area_um2,118834
 vue,die_area_um2,119221
 vue,excepted_endpoints,520
 vue,exceptions,27
-vue,hold_slack_ns,0.001068
+vue,hold_slack_ns,0.003098
 vue,max_delays_ns,10.889
 vue,period_ns,0.889
-vue,power_mw,158.302
-vue,setup_slack_ns,0.003328
+vue,power_mw,158.421
+vue,setup_slack_ns,0.005171
 vue,synth_cells,21131
 vue,timed_endpoints,22552
-vue,wire_length_um,453347
+vue,wire_length_um,450297
 vue_bank,bench_cycles,14411
 vue_bank,bench_saturated_end_ns,4315.2
 vue_bank,bench_saturated_start_ns,1113
@@ -25,10 +25,10 @@ vue_bank,core_area_um2,10723.4
 vue_bank,die_area_um2,11138.7
 vue_bank,excepted_endpoints,0
 vue_bank,exceptions,2
-vue_bank,hold_slack_ns,0.000455
+vue_bank,hold_slack_ns,0.001099
 vue_bank,period_ns,0.889
-vue_bank,power_mw,17.9435
-vue_bank,setup_slack_ns,0.006807
+vue_bank,power_mw,17.9449
+vue_bank,setup_slack_ns,0.008083
 vue_bank,synth_cells,19462
 vue_bank,timed_endpoints,13428
-vue_bank,wire_length_um,134806
+vue_bank,wire_length_um,134830

@@ -10,7 +10,7 @@ a flush the window streams out in vertex order. The design is built in ASAP7
 at 1.125 GHz (889 ps at SS) as a top level `vue` and a bank partition
 `vue_bank` that is hardened once and placed eight times.
 
-![Routed top level with its eight banks, release sign-off run](runs/signoff-release-vue.png)
+![Routed top level with its eight banks, release 1.1 run](runs/signoff-release-1.1-vue.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the plan review (`doc/design_review.rst`), the
@@ -19,95 +19,117 @@ integration notes (`doc/integration.rst`) and the protocol models
 
 ## Status
 
-Release 1.0 is signed off and stays buildable from its commit, 1e4b6b8:
-`make signoff` from a clean checkout of that commit took 163 minutes on this
-15-core machine and gave SIGNOFF PASS for `vue_bank` (28 passed) and for
-`vue` (29 passed); flat timing of both levels met setup and hold on every
-bank port path of every instance at SS and FF with core skew 92.31 ps at
-SS, and every project check passed (`signoff-release`). On its databases
-`signoff run signoff/NAME.toml --release` printed `SIGNOFF PASS vue_bank: 29
-passed` and `SIGNOFF PASS vue: 30 passed`. `make handoff` built the
-hand-off views of both levels in 2 minutes.
+**Release 1.1 is commit 4f09336.** `make signoff` from a clean checkout of
+that commit took 80 minutes on this 15-core machine and printed `SIGNOFF
+PASS vue_bank: 28 passed` and `SIGNOFF PASS vue: 29 passed`; flat timing of
+both levels met setup and hold on every bank port path of every instance at
+SS and FF with core skew 81.95 ps at SS, and every project check passed.
+`make handoff` built the hand-off views of both levels (29 files), and
+`signoff run signoff/NAME.toml --release` on the same databases printed
+`SIGNOFF PASS vue_bank: 29 passed` and `SIGNOFF PASS vue: 30 passed`
+(`signoff-release-1.1`). `runs/signoff.csv` holds that run's figures
+(`--record`).
 
-Release 1.1, which recovers the cells spent on hold repair, is not released,
-and release 1.0 stands. Its flow repairs hold to zero inside each level (the
-bank's ports keep 10 ps, the top's input ports 30 ps), takes the kit's HB
-delay cells and sizes each to its path, walks every scan chain again by
-clock leaf once the tree is built, and mends the bank's last hold misses by
-threshold-voltage swaps before its final database (`hold-census`,
-`hold-rebuild`). The release run (`signoff-release-1.1`) stands as follows:
+Release 1.1 recovers the cells that 1.0 spent on hold repair, with the RTL,
+the outlines, the bank constraint set (revision 2) and every target of 1.0
+unchanged. Its flow repairs hold to zero inside each level (the bank's ports
+keep 10 ps, the top's input ports 30 ps), takes the kit's HB delay cells and
+sizes each to its path, walks every scan chain again by clock leaf once the
+tree is built, mends the bank's last hold misses by threshold-voltage swaps,
+and ends the top's ECO stage with a few delay cells and clock-pin moves and
+an incremental route (`hold-census`, `hold-rebuild`, `signoff-release-1.1`).
 
-- `make signoff` from a clean checkout of commit 34e3364 took 72 minutes
-  (1.0: 163). The bank gave `SIGNOFF PASS vue_bank: 28 passed` (setup
-  +8.08 ps, hold +1.10 ps, 17.945 mW, cell area 2,904.8 um2), with 407 hold
-  cells at the tree stage and 422 routed against 1.0's 2,936 and 3,065.
-  Over the top and eight banks the design has 187,896 cells (1.0: 211,147;
-  the specification's estimate is about 186,000).
-- The top gave `SIGNOFF FAIL vue: 27 passed; failed: slack, clocks`: hold at
-  FF -6.85 ps on five skid and scan registers of update ports 0 and 1, whose
-  gated clock runs 152 um from the tree, and clock slew 96.2 ps at TT on one
-  register (`u_link5/bank_req_value[17]`). Flat timing (core skew 81.98 ps at
-  SS) and every project check passed in the same run.
-- The ECO stage now adds cells for what its swaps leave, with an incremental
-  route (`flow/vue/eco_cells.tcl`). One round on the release run's top routed
-  clean and left hold at -1.52 ps with the clock slew met (sign-off
-  `--only slack,clocks`); a second round left 18 nets unrouted, so the stage
-  runs one round. That stage has not yet run inside `make signoff`, and
-  `make handoff` and `--release` were not run for 1.1. Both misses stand in
-  `signoff/pending` (`release-1.1:top_signoff`, `release-1.1:top_hold_cells`).
-- The scan walk's source check (FLW-946) now traces each load through
-  buffers, and a case shows it stop a faulty walk that the old check passed
-  (`scan-walk-check`, `make bank-scan-walk-faults`, in CI).
+Release 1.0, commit 1e4b6b8, stays buildable from that commit (`make
+signoff` there took 163 minutes and gave SIGNOFF PASS at both levels,
+`signoff-release`).
 
-The table below is release 1.0's. Every figure below comes from that run (`signoff-release`, commit 1e4b6b8)
+| Item | Release 1.0 (`signoff-release`, `hold-census`) | Release 1.1 (`signoff-release-1.1`) |
+|---|---|---|
+| Bank hold cells, tree stage / routed | 2,936 / 3,065 | 407 / 422 |
+| Bank: scan hops across leaves | 1,777 / 1,895 | 27 / 36 |
+| Bank: scan hops on one leaf | 0 / 0 | 0 / 0 |
+| Bank: register to register | 13 / 12 | 1 / 1 |
+| Bank: bank input ports | 801 / 801 | 243 / 243 |
+| Bank: SRAM pins | 208 / 206 | 82 / 84 |
+| Bank: other | 137 / 151 | 54 / 58 |
+| Top hold cells, tree stage / routed | 2,528 / 3,646 | 1,297 / 1,462 |
+| Top: scan hops across leaves | 1,904 / 2,338 | 323 / 356 |
+| Top: scan hops on one leaf | 0 / 74 | 0 / 0 |
+| Top: register to register | 140 / 515 | 131 / 163 |
+| Top: input ports (other) | 484 / 719 | 843 / 943 |
+| Routed cells, top and eight banks, taps and fill aside | 211,147 | 187,911 (specification: about 186,000) |
+| Cell area, bank / top | 3,091.0 / 4,543.0 um2 | 2,904.8 / 4,336.4 um2 |
+| Wire length, bank / top | 130,253 um / not recorded | 134,830 / 450,297 um |
+| Setup at SS, bank / top | +8.98 / +3.28 ps | +8.08 / +5.17 ps |
+| Hold at FF, bank / top | +0.47 / +0.008 ps | +1.10 / +3.10 ps |
+| Workload power at TT, bank / design | 17.98 / 158.5 mW | 17.94 / 158.4 mW |
+| Static IR drop, bank (VDD, VSS) | 0.39%, 0.40% | 0.40%, 0.41% |
+| Static IR drop, top (VDD, VSS) | 1.29%, 1.15% | 1.29%, 1.15% |
+| Core skew, flat, SS / FF | 92.31 / 87.26 ps | 81.95 / 64.52 ps |
+| `make signoff`, clean checkout | 163 min | 80 min |
+
+The bank's count meets its target (at most 980). The top's misses its
+target of at most 1,215 by 247 cells and stands in `signoff/pending`
+(`release-1.1:top_hold_cells`): the input-port class grew, since the top's
+input ports keep 30 ps of hold margin for the update ports' skid
+registers, whose routed gated clock comes about 70 ps late (`hold-rebuild`).
+
+The table below is release 1.1's. Every figure below comes from its run (`signoff-release-1.1`, commit 4f09336)
 unless another run is named. The RTL is frozen at commit add9b78 (see the
 plan, section RTL freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +8.98 ps; top +3.28 ps | `signoff-release` |
-| Hold | met at FF | bank +0.47 ps in both modes; top +0.008 ps at FF in both modes | `signoff-release` |
-| Port skew | within 5% of the period (44.45 ps) of the mean | bank 28.5 ps, top 38.3 ps, both at FF | `signoff-release` |
+| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +8.08 ps; top +5.17 ps | `signoff-release-1.1` |
+| Hold | met at FF | bank +1.10 ps in both modes; top +3.10 ps at FF in both modes | `signoff-release-1.1` |
+| Port skew | within 5% of the period (44.45 ps) of the mean | bank 33.6 ps, top 34.1 ps, both at FF | `signoff-release-1.1` |
 | Sustained throughput | at least 3.0 updates per cycle | 3.254 (`FIGURE updates_per_cycle`, workload run) | sign-off bench |
 | Peak throughput | 4 updates per cycle | 4 per cycle for 500 cycles (peak run) | `make bench` |
 | Latency, port register to queue write | at most 7 cycles | 6 cycles on every port and bank | `make check-latency` |
 | Cache decision | one cycle | 222 of 222 back-to-back repeats merged | `make check-cache-decision` |
-| Size | about 186,000 cells, 32 SRAMs | 211,147 routed cells over the top and eight banks (taps and fill aside), 32 SRAMs | `make check-targets`, `signoff-release` |
-| Bank utilization | 52% at the start, about 2:1 | 51.9% at floorplan, 74.736 x 149.04 um | `vue_bank-signoff`, `signoff-release` |
-| Channels between partitions | at most 12 um | 4.32 to 6.48 um | `make check-targets`, `signoff-release` |
-| SLVT share | at most 32% | 10.4% over both levels, routed (21,914 of 211,147 cells) | `make check-targets`, `signoff-release` |
-| Scan chains | at most 500 flops | bank 7 x 449, top 12 x 423 or 424 and 1 x 84; shift simulation passes on both routed netlists | `signoff-release` |
-| Core skew | at most 100 ps | 92.31 ps at SS, 87.26 ps at FF over 30,225 registers of both levels | `signoff-release` |
-| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.39% VDD, 0.40% VSS; top 1.29% VDD, 1.15% VSS; sum 1.69% | `signoff-release` |
-| SRAM power | at least 3.5 mW each | 3.509 mW (estimate on the abstract model) | `make check-targets`, `signoff-release` |
-| Flat setup and hold on partition ports | non-negative | met on every bank port path at SS and FF (worst: setup +257.46 ps at SS, hold +9.80 ps at FF); design worst setup +1.74 ps at SS, hold +0.01 ps at FF | `signoff-release` |
+| Size | about 186,000 cells, 32 SRAMs | 187,911 routed cells over the top and eight banks (taps and fill aside), 32 SRAMs | `make check-targets`, `signoff-release-1.1` |
+| Bank utilization | 52% at the start, about 2:1 | 51.9% at floorplan, 74.736 x 149.04 um | `vue_bank-signoff`, `signoff-release-1.1` |
+| Channels between partitions | at most 12 um | 4.32 to 6.48 um | `make check-targets`, `signoff-release-1.1` |
+| SLVT share | at most 32% | 11.7% over both levels, routed (21,892 of 187,911 cells) | `make check-targets`, `signoff-release-1.1` |
+| Scan chains | at most 500 flops | bank 7 x 449, top 13 chains of at most 424; shift simulation passes on both routed netlists | `signoff-release-1.1` |
+| Core skew | at most 100 ps | 81.95 ps at SS, 64.52 ps at FF over 30,225 registers of both levels | `signoff-release-1.1` |
+| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.40% VDD, 0.41% VSS; top 1.29% VDD, 1.15% VSS; sum 1.70% | `signoff-release-1.1` |
+| SRAM power | at least 3.5 mW each | 3.509 mW (estimate on the abstract model) | `make check-targets`, `signoff-release-1.1` |
+| Flat setup and hold on partition ports | non-negative | met on every bank port path at SS and FF (worst: setup +243.81 ps at SS, hold +27.88 ps at FF); design worst setup +5.17 ps at SS, hold -2.09 ps at FF on five top input ports (see Open) | `signoff-release-1.1` |
 | Four-state outputs after reset | none unknown | 479 signals known from 48 cycles after reset | `make check-four-state` |
-| Coverage | 90% lines and branches | bank 100% and 100%; top 99.7% lines, 99.6% branches | sign-off `coverage`, `signoff-release` |
-| Mutants | 85% of 30, 70% of 20 | bank 96.7% (29 of 30) and 85% (17 of 20); top 93.3% (28 of 30) and 95% (19 of 20) | sign-off `mutants`, `signoff-release` |
+| Coverage | 90% lines and branches | bank 100% and 100%; top 99.7% lines, 99.6% branches | sign-off `coverage`, `signoff-release-1.1` |
+| Mutants | 85% of 30, 70% of 20 | bank 96.7% (29 of 30) and 85% (17 of 20); top 93.3% (28 of 30) and 95% (19 of 20) | sign-off `mutants`, `signoff-release-1.1` |
 
 ## Open
 
-- The hold slack left on the top is small (+0.008 ps at FF on
-  `u_crossbar.send_index[65]` to `u_link1/drn_data[24]/SI`): the ECO
-  stage's swaps aim 3 ps past zero and ran out on that path
-  (`vue-eco-clock`).
-- The flow times both corners in one session, where `at_mean_arrival` takes
-  one reference register for both. On an earlier top that register stood
-  about 24 ps after the SS mean and 12 ps before the FF mean
-  (`vue-cts-ports`); on release 1.0's tree it stands within 0.1 ps of both
-  means, and the flow and sign-off read the port paths alike
-  (`hold-census`).
-- The placement's estimate reads long clock wires as short (a 118 um M5 run
-  to `u_link1`'s drain gate, 45.9 ps routed at SS), so the tree stage's skew
-  trim leaves late branches that the ECO stage then swaps (`vue-eco-clock`).
-  In the 1.1 builds the update ports' skid registers came up to 71 ps after
-  the mean once routed (`clkbuf_leaf_8_clk`, 98 ps), which is why the top's
-  input ports keep 30 ps of hold margin in the flow (`hold-rebuild`).
-- Release 1.0's bank spends 3,065 cells on hold repair and its top 3,646
-  (`hold-census`). The flow of 1.1 brings the bank to 422; the top's figure
-  is in `hold-rebuild`. Ordering the chains by clock arrival saved none
-  (`bank-scan-order`); walking them by clock leaf lengthens the bank's scan
-  hops from 12.2 to 17.4 mm and its wire by 3.5%.
+- The top's routed hold-cell count, 1,462, misses release 1.1's target of
+  at most 1,215 (`signoff/pending`, `release-1.1:top_hold_cells`). Of the
+  1,462, 943 serve top input ports, which keep 30 ps of hold margin in the
+  flow because the update ports' skid registers take a gated clock that
+  comes about 70 ps late once routed (152 um from the tree, 126 um of it on
+  M5, to `clkbuf_leaf_8_clk` in the first attempt of the release run). The
+  placement's estimate reads such long clock wires as short, so the tree
+  stage's skew trim leaves them late (`vue-eco-clock`, `hold-rebuild`,
+  `signoff-release-1.1`).
+- Flat timing of the released design reads -2.09 ps of hold at FF on five
+  update-port input paths into skid registers
+  (`u_ingress0.u_port.skid_data[44]/D` at worst), which the top's own
+  sign-off meets (+3.48 ps on that endpoint). The input delay refers to a
+  register of the top's tree, and the capture clock is that late gated
+  clock; the flat check judges bank port paths only, and it passes
+  (`signoff-release-1.1`). 1.0's flat design worst hold was +0.01 ps.
+- The top's flow is not repeatable to the byte: two builds from the same
+  placed top, on 14 threads each, gave routed tops with 163 and 155 hold
+  misses at FF before the ECO's swaps. The bank's databases and views
+  repeated to the byte (`signoff-release-1.1`).
+- The ECO stage runs one round of cells. A second round left 18 nets that
+  its detailed route had ripped up without wires (`signoff-release-1.1`).
+  It times a moved register's clock pin without the pin's wire and load,
+  and holds that register's data inputs to 10 ps instead; the estimator's
+  per-net estimate stopped with signal 11 on that net.
+- The bank's final threshold-voltage swaps for hold do not check a swapped
+  launch flop's own D setup; the setup swaps after them mend it
+  (`scan-walk-check`).
 - The locked planned sizes (42,000 cells for the bank, 36,000 for the top)
   are twice the specification's estimates. The size check passes against them.
 - SRAM power and the IR drop rest on the typical-only abstract SRAM model.
@@ -126,7 +148,7 @@ is in this repository.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function, coverage and mutants at both levels, bank flow through placement with its checks and early sign-off, top synthesis and its early sign-off, the RTL checks, model self-test |
-| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; 163 minutes on 15 cores from a clean checkout in `signoff-release`: bank flow 35 min, top flow and ECO 86 min beside the bank's sign-off, top sign-off 35 min, the checks after it 8 min; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; 80 minutes on 15 cores from a clean checkout in `signoff-release-1.1`, 163 for release 1.0; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make rtl-checks` | Four-state simulation, latency and cache decision, each with its fault run |
 | `make check-scan-bank`, `check-scan-top` | Scan shift simulation of the routed netlists |
@@ -136,7 +158,7 @@ is in this repository.
 | `make top-eco` | The ECO stage on the routed top: late clock branches, the bank rows, setup and hold mended by threshold-voltage swaps, then one round of delay cells and clock-pin moves for what the swaps leave, with an incremental route of their nets (`TOP_ECO_CELLS=1`, `TOP_ECO_CELL_ROUNDS=1`); with `TOP_ECO_SWAPS_ONLY=0` it goes on to slew, capacitance and hold repair with a route of the changed nets, which has not yet routed to the end on a routed top (`vue-eco-trial`) |
 | `make bank-hold-census`, `top-hold-census` | Every hold cell of a level's tree-stage database (or routed one, `CENSUS_STAGE=6_final` / `TOP_CENSUS_STAGE=6_final`) by the class of path it serves, each pin timed before repair, after it and at FF alone (`hold-census`) |
 | `make bank-hold-trial`, `top-hold-trial` | The tree stage again on a copy of the placed level, with `TRIAL=name TRIAL_SETTINGS='...'`, then its census |
-| `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing (2 minutes after `make signoff` in `signoff-release`) |
+| `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing (under a minute after `make signoff` in `signoff-release-1.1`) |
 | `make model` | The two Murphi models and their fault runs (outside CI, about 4 minutes) |
 
 `.ci/run` installs the packages it needs and calls `make ci`, which ends with

@@ -10,7 +10,7 @@ chains. What each port does is specified in "Polypody-VUE interface", and
 why the engine is built this way in "Polypody-VUE design plan".
 
 Both levels are signed off by one ``make signoff`` from a clean checkout
-(``signoff-release``), and the hand-off views come from that run's
+(``signoff-release-1.1``, release 1.1), and the hand-off views come from that run's
 databases. What is still open is listed at the end. Figures named by a run come from the record
 of that name under ``runs/``.
 
@@ -125,9 +125,9 @@ north to the same root. The new entry shortens that run to about 90 um.
 =============================================  ==============  ==============  ========================
 Figure                                         SS              FF              Source
 =============================================  ==============  ==============  ========================
-``clk`` pin to the top's registers             417 to 495 ps   275 to 341 ps   ``signoff-release``
-``clk`` pin to the banks' registers            426 to 509 ps   278 to 362 ps   ``signoff-release``
-Core skew over both levels                     92.31 ps        87.26 ps        ``signoff-release`` (limit
+``clk`` pin to the top's registers             419 to 495 ps   279 to 335 ps   ``signoff-release-1.1``
+``clk`` pin to the banks' registers            433 to 501 ps   275 to 340 ps   ``signoff-release-1.1``
+Core skew over both levels                     81.95 ps        64.52 ps        ``signoff-release-1.1`` (limit
                                                                                100 ps)
 Bank pin to bank registers, mean               192.8 ps        125.5 ps        ``vue_bank-signoff``
                                                                                (routed views)
@@ -194,9 +194,9 @@ its package and bumps lies outside the engine's 3%.
 Level         Share   Path                         Measured
 ============  ======  ===========================  =====================================
 ``vue``       2.5%    Bumps to the bank pins and   1.29% on VDD, 1.15% on VSS
-                      the top's cells              (``signoff-release``)
-``vue_bank``  0.5%    Bank pins to the bank's      0.39% on VDD, 0.40% on VSS
-                      cells                        (``signoff-release``)
+                      the top's cells              (``signoff-release-1.1``)
+``vue_bank``  0.5%    Bank pins to the bank's      0.40% on VDD, 0.41% on VSS
+                      cells                        (``signoff-release-1.1``)
 Total         3.0%    Bumps to every cell
 ============  ======  ===========================  =====================================
 
@@ -278,7 +278,7 @@ bits are ignored and whose ``scan_out`` bits read 0 while it is low. The scan
 flop has only an inverted output, so a chain of odd length (the bank chains
 and the top's chains of 423 flops) returns its pattern inverted. In functional
 operation both test inputs must be 0. The scan shift simulation passed through
-all 69 chains of the routed netlists (``signoff-release``).
+all 69 chains of the routed netlists (``signoff-release-1.1``).
 
 Views
 -----
@@ -385,11 +385,18 @@ example at x = 220.504 um).
 Open at hand-off
 ----------------
 
-``signoff/pending`` is empty: both levels pass sign-off. Points for the
-integrator:
+Both levels pass sign-off. ``signoff/pending`` holds one project target of
+release 1.1, the top's hold-cell count, which does not bear on the
+integrator. Points for the integrator:
 
-* The top's hold slack is small (+0.008 ps at FF on a scan hop into
-  ``u_link1``'s drain registers, ``signoff-release``); the chip's clock
-  must reach the ``clk`` pin with the slew that the SDC assumes.
+* The top's hold slack is small (+3.10 ps at FF on a scan hop in the drain
+  output registers, ``signoff-release-1.1``); the chip's clock must reach
+  the ``clk`` pin with the slew that the SDC assumes.
+* The update ports' input paths hold at FF with little margin. The top's
+  sign-off meets them (+3.48 ps at ``u_ingress0.u_port.skid_data[44]/D``),
+  and flat timing with the banks' netlists reads -2.09 ps on that endpoint,
+  so the chip should not let the update ports' inputs change sooner after
+  the clock edge than the SDC's minimum input delay allows, and should keep
+  a few ps to spare.
 * SRAM power (3.509 mW at the lowest) and the IR drop rest on the
   typical-only abstract model of ``fakeram_256x64``.

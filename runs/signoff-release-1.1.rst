@@ -104,12 +104,19 @@ sign-off meets (+3.48 ps on the same endpoint):
     41.74  355.12 v hold11607/Y (HB4xp67_ASAP7_75t_R)
    344.68  344.68   clock network delay (propagated)     (capture, the skid register's gated clock)
 
-The input delay refers to a register of the top's own tree
-(``u_drain_output.write_pointer[3]``); in the flat session that register
-and the skid register's gated clock, 73 ps later, stand otherwise than in the
-top's session, where the banks are Liberty views. The paths are top input
-ports, not bank port paths, so the flat check does not judge them, and 1.0's
-flat run read +0.01 ps on its design worst hold. This stands open.
+The capture clock is the skid register's gated clock, 344.68 ps at FF in
+both the flat session and the top's own. The input delay refers to the
+register that the constraint set's ``at_mean_arrival`` finds at the mean
+clock arrival of the session, and each session finds its own: the top's
+sign-off took ``u_drain_output.write_pointer[3]`` (``effective.sdc``), the
+flat session, whose registers include the banks', took one at 271.99 ps,
+and a session of the project's own on the sign-off's netlist and FF
+extraction (``read_db``, ``read_spef``, the functional SDC, propagated
+clocks) took ``u_drain.out_data[21]`` at 274.59 ps and read +0.52 ps on the
+same endpoint. So these paths hold by what the choice of reference moves,
+a few ps. They are top input ports, not bank port paths, so the flat check
+does not judge them; 1.0's flat run read +0.01 ps on its design worst hold.
+This stands open.
 
 Hold-repair cells by class
 --------------------------

@@ -114,9 +114,11 @@ plan, section RTL freeze).
 - Flat timing of the released design reads -2.09 ps of hold at FF on five
   update-port input paths into skid registers
   (`u_ingress0.u_port.skid_data[44]/D` at worst), which the top's own
-  sign-off meets (+3.48 ps on that endpoint). The input delay refers to a
-  register of the top's tree, and the capture clock is that late gated
-  clock; the flat check judges bank port paths only, and it passes
+  sign-off meets (+3.48 ps on that endpoint). The input delay refers to the
+  register at the session's mean clock arrival (`at_mean_arrival`), which
+  each session picks for itself, and the capture clock is that late gated
+  clock, so these paths hold by a few ps that the choice of reference moves.
+  The flat check judges bank port paths only, and it passes
   (`signoff-release-1.1`). 1.0's flat design worst hold was +0.01 ps.
 - The top's flow is not repeatable to the byte: two builds from the same
   placed top, on 14 threads each, gave routed tops with 163 and 155 hold
@@ -167,6 +169,6 @@ about eight cores in all: the function checks of each level, the bank's flow
 through placement with its checks and early sign-off, the top's synthesis
 and early sign-off on views of the bank's floorplan, and the RTL checks. Run
 one at a time on three threads each they took 43.6 minutes; with the lanes
-the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME, and in 451 s on commit 451d101 (the ECO cells and the scan walk fault case), with an empty HOME. Each flow stage keeps the content
+the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME, in 451 s on commit 451d101 (the ECO cells and the scan walk fault case), with an empty HOME, and in 440 s on commit 9e2893a (release 1.1's records), with an empty HOME. Each flow stage keeps the content
 hashes of its inputs, so a new checkout reuses a build folder whose inputs
 have not changed.

@@ -382,6 +382,72 @@ A row above stacks at y = 700 um, the next multiple of 50 um, which leaves a
 strap columns too, so its left edge goes 20.504 um past a grid line (for
 example at x = 220.504 um).
 
+Port budget references
+----------------------
+
+Each port budget of the top counts from the register that ``at_mean_arrival``
+picks as its reference pin: the register clock pin nearest the session's
+mean clock arrival (Outline and pins). Each session picks its own. The top's
+sign-off reads the banks as macros and takes the mean over the top's 5,081
+registers; flat timing reads the banks' netlists and takes it over all 30,257
+clock pins of both levels, SRAMs included, so it picks another register for
+``clk``. ``make flat-timing`` prints its choice per clock and corner (lines
+``reference`` in each session's log, and the table in ``flat_timing.rpt``).
+Release 1.1's references for ``clk``, arrival as the midpoint of early and
+late, with the early arrival, where an input's hold path starts, in brackets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corner
+     - ``clk`` reference register
+     - Arrival (early), ps
+     - Mean over
+     - Place, um
+     - Run
+   * - Top sign-off
+     - SS
+     - ``u_link2/bank_req_value[17]$_DFFE_PP_``
+     - 440.51 (409.78)
+     - 5,081 pins: 440.51 ps
+     - 79.6, 223.3
+     - ``signoff-release-1.1`` (``make signoff``)
+   * - Top sign-off
+     - FF
+     - ``u_drain_output.write_pointer[3]$_SDFFE_PP0P_``
+     - 297.72 (277.56)
+     - 5,081 pins: 297.70 ps
+     - 82.7, 530.0
+     - ``signoff-release-1.1`` (``make signoff``)
+   * - Flat
+     - SS
+     - ``u_bank6/u_rmw.s3_data[13]$_DFF_P_``
+     - 455.16 (421.51)
+     - 30,257 pins: 455.16 ps
+     - 25.4, 563.5
+     - ``flat-whole-design``
+   * - Flat
+     - FF
+     - ``u_bank7/u_queue.g_entry[30].entry[38]$_DFF_P_``
+     - 294.97 (271.99)
+     - 30,257 pins: 294.97 ps
+     - 142.5, 496.3
+     - ``flat-whole-design``
+
+The sign-off records only the midpoint. The early arrivals of its
+references are those of the same pins in the flat session, where they
+arrive at the same midpoints. At SS the flat reference stands 14.66 ps later
+than the sign-off's (11.73 ps on the early arrival) and about 394 um away. At
+FF it stands 2.75 ps earlier (5.58 ps on the early arrival) and about 94 um
+away. Those 5.58 ps are the gap between the sign-off's +3.48 ps and flat
+timing's -2.09 ps of hold at ``u_ingress0.u_port.skid_data[44]/D``. For
+``pclk`` both views pick the same register at each corner
+(``u_apb_slave.u_acknowledge_sync.data_out$_DFF_P_``, 76.79 ps at SS;
+``u_apb_slave.address[3]$_DFFE_PP_``, 47.77 ps at FF). Flat timing now
+judges the whole design as well as the bank port paths, so it fails on
+release 1.1's databases with these references (``flat-whole-design``).
+
 Open at hand-off
 ----------------
 

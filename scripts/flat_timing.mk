@@ -41,7 +41,30 @@ endef
 
 # Each corner has a session of its own, since one session with both would
 # mix their clock latencies. The two run side by side, and each is judged
-# whatever the other gives.
+# whatever the other gives. Each session gives three verdicts: flat_design
+# (every path of the flat design: setup at SS, hold at FF), flat_ports (the
+# bank port paths of every instance, setup and hold) and flat_skew (core
+# skew). The last line names the groups that failed.
+
+# $(1) folder with one folder for each corner
+define flat_verdicts
+for corner in SS FF; do \
+  log=$(1)/$$corner/flat_timing.log; \
+  if grep -qE '^(PASS|FAIL) flat_' $$log; then \
+    grep -E '^(PASS|FAIL) flat_' $$log | sed "s/^/$$corner: /"; \
+  else \
+    echo "$$corner: FAIL flat_timing: the session stopped before its verdicts: $$(tail -n 1 $$log)"; \
+  fi; \
+done; \
+failed=""; \
+for corner in SS FF; do \
+  for group in design ports skew; do \
+    case $$group in design) name="whole design";; ports) name="bank port paths";; skew) name=skew;; esac; \
+    grep -q "^PASS flat_$$group" $(1)/$$corner/flat_timing.log || failed="$$failed, $$name at $$corner"; \
+  done; \
+done
+endef
+
 .PHONY: flat-timing flat-timing-faults
 flat-timing:
 	@rm -rf $(FLAT_WORK)/SS $(FLAT_WORK)/FF && mkdir -p $(FLAT_WORK)/SS $(FLAT_WORK)/FF
@@ -50,31 +73,56 @@ flat-timing:
 	$(call flat_sta,FF,$(FLAT_SDC),$(FLAT_WORK)/FF) > $(FLAT_WORK)/FF/flat_timing.log 2>&1 & fast=$$!; \
 	wait $$slow || status=1; \
 	wait $$fast || status=1; \
-	for corner in SS FF; do \
-	  grep -E '^(PASS|FAIL|miss)' $(FLAT_WORK)/$$corner/flat_timing.log | sed "s/^/$$corner: /"; \
-	done; \
-	for corner in SS FF; do \
-	  grep -q '^PASS flat_timing' $(FLAT_WORK)/$$corner/flat_timing.log && \
-	  grep -q '^PASS flat_skew' $(FLAT_WORK)/$$corner/flat_timing.log || status=1; \
-	done; \
-	echo "flat-timing: reports in $(FLAT_WORK)/SS and $(FLAT_WORK)/FF"; \
+	$(call flat_verdicts,$(FLAT_WORK)); \
+	if [ -n "$$failed" ]; then \
+	  echo "flat-timing: FAIL: $${failed#, }; reports in $(FLAT_WORK)/SS and $(FLAT_WORK)/FF"; status=1; \
+	else \
+	  echo "flat-timing: PASS: whole design, bank port paths and skew at SS and FF; reports in $(FLAT_WORK)/SS and $(FLAT_WORK)/FF"; \
+	fi; \
 	exit $$status
 
-# The top's constraints followed by faults (a setup and hold uncertainty far
-# beyond the period, and one bank's clock tree four times slower) must fail
-# setup, hold and skew, each with its figure.
+# Two sets of faults, each read after the top's functional constraints, must
+# fail as they should:
+# - tests/cases/flat_timing_faults.sdc, at SS (a setup and hold uncertainty
+#   far beyond the period, and one bank's clock tree four times slower): the
+#   bank port paths fail setup and hold, and skew fails, each with its figure;
+# - tests/cases/flat_design_faults.sdc, at SS and FF side by side (a path
+#   inside one bank copy held to 100 ps, and one inside the top to at least
+#   600 ps): the whole design fails setup at SS and hold at FF, each on its
+#   own endpoint, while the bank port paths and skew pass, since no bank port
+#   path reaches either endpoint.
 FLAT_FAULTS = $(FLAT_WORK)/faults
+FLAT_DESIGN_FAULTS = $(FLAT_FAULTS)/design
 flat-timing-faults:
-	@rm -rf $(FLAT_FAULTS) && mkdir -p $(FLAT_FAULTS)
+	@rm -rf $(FLAT_FAULTS) && mkdir -p $(FLAT_FAULTS) $(FLAT_DESIGN_FAULTS)/SS $(FLAT_DESIGN_FAULTS)/FF
 	@if $(call flat_sta,SS,$(FLAT_SDC) $(FLAT_ROOT)/tests/cases/flat_timing_faults.sdc,$(FLAT_FAULTS)) \
 	    > $(FLAT_FAULTS)/flat_timing.log 2>&1; then \
 	  echo "flat_timing passed the faulty constraints"; exit 1; \
 	fi
-	@grep '^FAIL flat_' $(FLAT_FAULTS)/flat_timing.log
+	@grep '^FAIL flat_' $(FLAT_FAULTS)/flat_timing.log | sed 's/^/SS: /'
 	@for miss in "^miss: setup -" "^miss: hold -"; do \
 	  grep -q "$$miss" $(FLAT_FAULTS)/flat_timing.rpt || \
 	    { echo "flat_timing found no '$$miss' line in $(FLAT_FAULTS)/flat_timing.rpt"; exit 1; }; \
 	done
-	@grep -q '^FAIL flat_skew: [0-9]' $(FLAT_FAULTS)/flat_timing.log || \
+	@grep -q '^FAIL flat_ports: bank port paths, ' $(FLAT_FAULTS)/flat_timing.log || \
+	  { echo "flat_ports did not fail on the uncertainty, see $(FLAT_FAULTS)/flat_timing.log"; exit 1; }
+	@grep -q '^FAIL flat_skew: core skew [0-9]' $(FLAT_FAULTS)/flat_timing.log || \
 	  { echo "flat_skew did not fail on the slowed bank, see $(FLAT_FAULTS)/flat_timing.log"; exit 1; }
-	@echo "flat_timing failed the faulty constraints as it should"
+	@status=0; \
+	$(call flat_sta,SS,$(FLAT_SDC) $(FLAT_ROOT)/tests/cases/flat_design_faults.sdc,$(FLAT_DESIGN_FAULTS)/SS) \
+	  > $(FLAT_DESIGN_FAULTS)/SS/flat_timing.log 2>&1 & slow=$$!; \
+	$(call flat_sta,FF,$(FLAT_SDC) $(FLAT_ROOT)/tests/cases/flat_design_faults.sdc,$(FLAT_DESIGN_FAULTS)/FF) \
+	  > $(FLAT_DESIGN_FAULTS)/FF/flat_timing.log 2>&1 & fast=$$!; \
+	wait $$slow && { echo "flat_timing passed the design faults at SS"; status=1; }; \
+	wait $$fast && { echo "flat_timing passed the design faults at FF"; status=1; }; \
+	$(call flat_verdicts,$(FLAT_DESIGN_FAULTS)); \
+	[ "$$failed" = ", whole design at SS, whole design at FF" ] || \
+	  { echo "flat-timing-faults: the design faults should fail the whole design alone at SS and FF, not$${failed:- nothing}"; status=1; }; \
+	grep -q '^FAIL flat_design: whole design, setup -[0-9.]* ps at SS, u_bank3/u_rmw.forward_s3$$_DFF_P_/D <- u_bank3/' \
+	  $(FLAT_DESIGN_FAULTS)/SS/flat_timing.log || \
+	  { echo "flat_design did not name the slow path in u_bank3 at SS"; status=1; }; \
+	grep -q '^FAIL flat_design: whole design, hold -[0-9.]* ps at FF, u_control.drain_start$$_SDFF_PP0_/D <- ' \
+	  $(FLAT_DESIGN_FAULTS)/FF/flat_timing.log || \
+	  { echo "flat_design did not name the fast path in the top at FF"; status=1; }; \
+	[ $$status = 0 ] && echo "flat_timing failed the faulty constraints as it should"; \
+	exit $$status

@@ -117,9 +117,84 @@ foreach sdc [setting FLAT_SDC] {
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
+# Port budget references
+# at_mean_arrival in the SDC gives each port budget of the top, as its
+# reference pin, the register clock pin nearest this session's mean clock
+# arrival. Here the mean runs over the clock pins of both levels, since the
+# banks are netlists and not macros; the top's own sign-off takes its own
+# registers alone and so picks another register. A port path takes its
+# reference's early or late arrival in place of the clock at the port (an
+# input's hold path starts at the early one), so another reference moves
+# those slacks with it.
+set references {}
+if {[array exists ::clock_arrival::chosen]} {
+  foreach key [lsort [array names ::clock_arrival::chosen]] {
+    set pin $::clock_arrival::chosen($key)
+    set clock [lindex [split $key ,] 0]
+    lassign [::clock_arrival::measure $clock] name sinks means
+    set mean [expr {[dict size $means] ? [sta::time_sta_ui [lindex [dict values $means] 0]] : 0.0}]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    lappend references [list $clock [get_full_name $pin] [expr {($early + $late) / 2.0}] \
+      $early $late $mean [dict size $sinks]]
+  }
+}
+foreach reference $references {
+  lassign $reference clock pin time early late mean count
+  puts [format "reference %s at %s: %s, arrival %.2f ps (early %.2f, late %.2f); mean %.2f ps over %d clock pins" \
+    $clock $corner $pin $time $early $late $mean $count]
+}
+if {![llength $references]} {
+  puts "reference: the constraints chose no register by at_mean_arrival"
+}
+
 # Whole design
-set worst_setup [worst_slack -max]
-set worst_hold [worst_slack -min]
+# Every timed path of the flat design, inside the top, inside each bank copy
+# and across their boundary. Setup is judged at SS and hold at FF, where the
+# specification sets them; the other figure of each corner is reported only.
+switch -- $corner {
+  SS {set judged max}
+  FF {set judged min}
+  default {set judged {max min}}
+}
+
+# Worst path of one side and its endpoints below zero, worst first
+proc design_paths {delay limit} {
+  set ends [find_timing_paths -path_delay $delay -group_path_count $limit \
+              -endpoint_path_count 1 -sort_by_slack]
+  set found {}
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {[llength $found] && $slack >= 0} {
+      break
+    }
+    lappend found [list $slack [get_full_name [get_property $end endpoint]] \
+                     [get_full_name [get_property $end startpoint]]]
+  }
+  return $found
+}
+
+set design {}
+foreach {delay check} {max setup min hold} {
+  set paths [design_paths $delay 20]
+  set below {}
+  foreach path $paths {
+    if {[lindex $path 0] < 0} {
+      lappend below $path
+    }
+  }
+  set worst [lindex $paths 0]
+  dict set design $check [dict create delay $delay judged [expr {$delay in $judged}] \
+    worst $worst below $below count [sta::endpoint_violation_count $delay] \
+    total [total_negative_slack -$delay]]
+}
+foreach check {setup hold} {
+  if {![llength [dict get $design $check worst]]} {
+    error "flat_timing: no timed $check path in the design"
+  }
+}
+set worst_setup [lindex [dict get $design setup worst] 0]
+set worst_hold [lindex [dict get $design hold worst] 0]
 sta::redirect_file_begin $reports/worst.rpt
 report_tns -max
 report_tns -min
@@ -127,6 +202,12 @@ report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew capacitance fanout}
 report_checks -path_delay min -fields {slew capacitance fanout}
+foreach check {setup hold} {
+  if {[dict get $design $check count]} {
+    report_checks -path_delay [dict get $design $check delay] -slack_max 0 \
+      -group_path_count 50 -endpoint_path_count 1 -format end
+  }
+}
 sta::redirect_file_end
 puts [format "design worst setup %.2f ps, worst hold %.2f ps (%s)" $worst_setup $worst_hold [elapsed]]
 
@@ -343,8 +424,62 @@ proc worst_of {figures} {
   return $worst
 }
 
+# Where a path runs: top, u_bankN, or from one to the other; "port" for a
+# port of the top
+proc path_place {start end} {
+  set places {}
+  foreach name [list $start $end] {
+    if {[regexp {^(u_bank\d+)/} $name -> bank]} {
+      lappend places $bank
+    } elseif {[string first / $name] >= 0} {
+      lappend places top
+    } else {
+      lappend places port
+    }
+  }
+  lassign $places from to
+  return [expr {$from eq $to ? $from : "$from to $to"}]
+}
+
+proc judged_text {entry} {
+  return [expr {[dict get $entry judged] ? "yes" : "no"}]
+}
+
 set table [open $reports/flat_timing.rpt w]
 foreach out [list stdout $table] {
+  puts $out ""
+  puts $out "Flat timing at $corner, whole design: every timed path in the top, in each bank copy and across their boundary (ps)"
+  puts $out ""
+  puts $out [format "%-5s %-6s %9s %10s %10s  %-14s %s" check judged worst "below zero" total where "endpoint <- start point"]
+  foreach check {setup hold} {
+    set entry [dict get $design $check]
+    lassign [dict get $entry worst] slack end start
+    puts $out [format "%-5s %-6s %9.2f %10d %10.2f  %-14s %s <- %s" $check [judged_text $entry] $slack \
+      [dict get $entry count] [dict get $entry total] [path_place $start $end] $end $start]
+  }
+  foreach check {setup hold} {
+    set entry [dict get $design $check]
+    set below [dict get $entry below]
+    if {![llength $below]} {
+      continue
+    }
+    puts $out ""
+    puts $out [format "%s endpoints below zero at %s: %d, the first %d by slack (paths in worst.rpt)" \
+      [string totitle $check] $corner [dict get $entry count] [llength $below]]
+    puts $out ""
+    foreach path $below {
+      lassign $path slack end start
+      puts $out [format "%9.2f  %-14s %s <- %s" $slack [path_place $start $end] $end $start]
+    }
+  }
+  puts $out ""
+  puts $out "Port budget references at $corner (at_mean_arrival in the constraints; arrival is the midpoint of early and late, ps)"
+  puts $out ""
+  puts $out [format "%-6s %9s %9s %9s %9s %6s  %s" clock arrival early late mean pins register]
+  foreach reference $references {
+    lassign $reference clock pin time early late mean count
+    puts $out [format "%-6s %9.2f %9.2f %9.2f %9.2f %6d  %s" $clock $time $early $late $mean $count $pin]
+  }
   puts $out ""
   puts $out "Flat timing at $corner, worst slack of bank port paths by direction (ps)"
   puts $out ""
@@ -378,8 +513,6 @@ foreach out [list stdout $table] {
       $bank $side $row $place $group [expr {$direction eq "input" ? "in" : "out"}] $count \
       [slack_text $setup] [slack_text $hold] [slack_text $skew] $where]
   }
-  puts $out ""
-  puts $out [format "Design worst setup %.2f ps, worst hold %.2f ps" $worst_setup $worst_hold]
 }
 
 # Skew table
@@ -437,23 +570,55 @@ if {[llength $unregistered]} {
   puts "note: [llength $unregistered] bank pins have no clk register on one side, such as [lrange $unregistered 0 2]"
 }
 
-# Verdicts, against the specification's core skew limit across both levels
+# Verdicts, one for each group of checks: the whole design, the bank port
+# paths and the core skew, against the specification's limit across both
+# levels
 set skew_limit 100.0
 set misses [lsort -real -index 0 $misses]
 set verdicts {}
 if {!$parasitics} {
-  lappend verdicts "FAIL flat_timing: no parasitics read" "FAIL flat_skew: no parasitics read"
+  foreach name {flat_design flat_ports flat_skew} {
+    lappend verdicts "FAIL $name: no parasitics read"
+  }
 } else {
+  set fails {}
+  set figures {}
+  foreach check {setup hold} {
+    set entry [dict get $design $check]
+    if {![dict get $entry judged]} {
+      continue
+    }
+    lassign [dict get $entry worst] slack end start
+    set text [format "%s %+.2f ps at %s, %s <- %s (%s)" $check $slack $corner $end $start [path_place $start $end]]
+    if {$slack < 0} {
+      set count [dict get $entry count]
+      append text [format ", %d endpoint%s below zero, total %.2f ps" $count [expr {$count == 1 ? "" : "s"}] \
+        [dict get $entry total]]
+      lappend fails $text
+    } else {
+      lappend figures $text
+    }
+  }
+  if {[llength $fails]} {
+    lappend verdicts "FAIL flat_design: whole design, [join $fails {; }], see $reports/flat_timing.rpt"
+  } else {
+    lappend verdicts "PASS flat_design: whole design, [join $figures {; }]"
+  }
+
   if {[llength $misses]} {
-    set verdict "FAIL flat_timing: [lindex $misses 0 1]"
+    set verdict "FAIL flat_ports: bank port paths, [lindex $misses 0 1]"
     if {[llength $misses] > 1} {
       append verdict ", and [expr {[llength $misses] - 1}] more in $reports/flat_timing.rpt"
     }
     lappend verdicts $verdict
   } else {
-    lappend verdicts "PASS flat_timing"
+    set port_setup [worst_of [lmap entry $rows {lindex $entry 7}]]
+    set port_hold [worst_of [lmap entry $rows {lindex $entry 8}]]
+    lappend verdicts [format "PASS flat_ports: bank port paths of %d instances, worst setup %+.2f ps, worst hold %+.2f ps at %s" \
+      [llength $banks] [lindex $port_setup 0] [lindex $port_hold 0] $corner]
   }
-  set skew_figure [format "%.2f ps at %s (limit %.0f ps)" $core_skew $corner $skew_limit]
+
+  set skew_figure [format "core skew %.2f ps at %s (limit %.0f ps)" $core_skew $corner $skew_limit]
   if {$core_skew <= $skew_limit} {
     lappend verdicts "PASS flat_skew: $skew_figure"
   } else {

@@ -312,7 +312,14 @@ proc vue_scan_leaf_order {} {
     }
 
     # Buffers left driving nothing
-    set hop_buffers [lsort -unique $hop_buffers]
+    # They are taken in chain order, each once. A sort of their handles
+    # followed the cells' memory addresses, and the order in which they are
+    # destroyed decides which ids the cells made after them reuse.
+    set unique {}
+    foreach inst $hop_buffers {
+      dict set unique [$inst getName] $inst
+    }
+    set hop_buffers [dict values $unique]
     set changed 1
     while {$changed} {
       set changed 0

@@ -32,7 +32,7 @@ TOP_RTL_FILES = $(shell $(TOP_ORFS) print-VERILOG_FILES 2>/dev/null | sed -n 's/
 TOP_SYNTH_INPUTS = $(TOP_RTL_FILES) $(TOP_BANK_FILES) constraints/vue/func.sdc flow/vue/config.mk
 TOP_FLOORPLAN_INPUTS = $(sort $(wildcard $(TOP_ROOT)/flow/lib/*.tcl)) flow/vue/floorplan.tcl flow/vue/scan.tcl flow/vue/pdn.tcl flow/vue/wire_rc.tcl flow/vue/fastroute.tcl
 TOP_PLACE_INPUTS = flow/vue/regions.tcl
-TOP_CTS_INPUTS = flow/vue/clock_sinks.tcl flow/vue/shift_paths.tcl flow/vue/port_nets.tcl flow/vue/pre_cts.tcl flow/vue/gate_balance.tcl flow/vue/skew_trim.tcl flow/vue/bank_clocks.tcl flow/vue/cts.tcl
+TOP_CTS_INPUTS = flow/vue/port_registers.tcl flow/vue/gate_wires.tcl flow/vue/clock_sinks.tcl flow/vue/shift_paths.tcl flow/vue/port_nets.tcl flow/vue/pre_cts.tcl flow/vue/gate_balance.tcl flow/vue/skew_trim.tcl flow/vue/bank_clocks.tcl flow/vue/cts.tcl
 TOP_ROUTE_INPUTS = flow/vue/route.mk flow/vue/global_route.tcl flow/vue/row_balance.tcl flow/vue/port_nets.tcl
 TOP_FINAL_INPUTS = constraints/vue/shift.sdc
 
@@ -156,3 +156,23 @@ top-hold-trial:
 	cd $(TOP_RESULTS) && cp -p 1_* 2_* 3_* clock_period.txt mem*.json $(TOP_TRIAL_RESULTS)/
 	$(TOP_ORFS) FLOW_VARIANT=trial-$(TRIAL) $(TRIAL_SETTINGS) cts
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) top-hold-census TOP_CENSUS_VARIANT=trial-$(TRIAL)
+
+# Clock arrival at the update and drain ports' capture registers
+# (scripts/port_clock_branch.tcl): TOP_BRANCH_STAGE=4_1_cts for the tree
+# stage on the placement's estimate, 6_final with its extraction for a routed
+# top (TOP_BRANCH_VARIANT=eco after the ECO). One session a corner.
+TOP_BRANCH_STAGE ?= 4_1_cts
+TOP_BRANCH_VARIANT ?= $(TOP_VARIANT)
+TOP_BRANCH_RESULTS = $(TOP_WORK)/results/asap7/vue/$(TOP_BRANCH_VARIANT)
+TOP_BRANCH_DIR = $(TOP_WORK)/port-clock/$(TOP_BRANCH_VARIANT)/$(TOP_BRANCH_STAGE)
+.PHONY: top-port-clock
+top-port-clock:
+	@mkdir -p $(TOP_BRANCH_DIR)
+	for corner in slow fast; do \
+	  $(TOP_ORFS) FLOW_VARIANT=$(TOP_BRANCH_VARIANT) run RUN_SCRIPT=$(TOP_ROOT)/scripts/port_clock_branch.tcl CORNERS=$$corner \
+	    BRANCH_DB=$(TOP_BRANCH_RESULTS)/$(TOP_BRANCH_STAGE).odb BRANCH_SDC=$(TOP_ROOT)/constraints/vue/func.sdc \
+	    $(if $(filter 6_final,$(TOP_BRANCH_STAGE)),BRANCH_SPEF=$(TOP_BRANCH_RESULTS)/6_final.spef) \
+	    BRANCH_OUT=$(TOP_BRANCH_DIR)/$$corner.tsv RUN_LOG_NAME_STEM=port_clock_$(TOP_BRANCH_STAGE)_$$corner \
+	    > $(TOP_BRANCH_DIR)/$$corner.log 2>&1 || { tail -20 $(TOP_BRANCH_DIR)/$$corner.log; exit 1; }; \
+	  grep -E '^(class|clock path|  )|FLW-0990' $(TOP_BRANCH_DIR)/$$corner.log; \
+	done

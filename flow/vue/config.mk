@@ -115,6 +115,11 @@ export ENABLE_DPO = 0
 # spread of its arrivals against the stock spacing.
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_BUF_DISTANCE = 150
+# The update ports' skid gates get repeaters every 60 um on their clock
+# (cts.tcl), and the registers that capture an input port aim 20 ps before
+# the others at SS (skew_trim.tcl, runs/vue-port-clock.rst).
+export TOP_CLOCK_WIRE_LENGTH = 60
+export TOP_PORT_CLOCK_EARLY = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export TOP_SDC_FILE = $(SDC_FILE)
@@ -133,11 +138,12 @@ export TOP_SDC_FILE = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0
 export TOP_HOLD_SIZING = 1
 export HOLD_SIZING_FLOOR = 5
-# The input ports keep 30 ps of hold in the flow (cts.tcl): the update ports'
-# skid registers came up to 71 ps after the mean once routed, and with 0 and
-# 5 ps after the global route they missed by up to 19.4 and 13.9 ps after
-# the ECO (runs/hold-rebuild.rst).
-export TOP_PORT_HOLD_MARGIN = 30
+# The input ports keep 10 ps of hold in the flow (cts.tcl). Their delays
+# count from the top's own mean arrival, and the flat design's reference
+# stood 5.58 ps earlier at FF on release 1.1 (runs/flat-whole-design.rst).
+# Release 1.1 kept 30 ps, since the skid registers then came up to 24 ps
+# after the mean once routed; their capture clock now comes at or before it.
+export TOP_PORT_HOLD_MARGIN = 10
 export SCAN_LEAF_ORDER = 1
 
 # Routing

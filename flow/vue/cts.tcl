@@ -7,6 +7,30 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl
 estimate_parasitics -placement
+
+# The update ports' skid gates
+# The tree builder puts the clock gates on its macro tree, with wires of up
+# to 152 um between buffers. In release 1.1 the leaf buffer of lanes 0 and 1
+# took its clock over 126 um of M5 down the spine, and the routed top gave
+# that stage 36 ps more than the estimate at FF (runs/vue-port-clock.rst).
+# Loads on the port gates' paths farther than TOP_CLOCK_WIRE_LENGTH um from
+# their driver get a chain of repeaters, so that the delay sits in cells,
+# and as many of the tree builder's delay buffers on those paths are
+# bypassed. Repeaters on every clock net spread the register tree's
+# arrivals from 198 to 263 ps, and on the whole gate tree they left the
+# gated registers 42 ps late.
+source [file join [file dirname [info script]] port_registers.tcl]
+source [file join [file dirname [info script]] gate_wires.tcl]
+set port_gates {}
+foreach name [vue_port_captures] {
+  if {[string match ICG* [[[[ord::get_db_block] findInst $name] getMaster] getName]]} {
+    lappend port_gates $name
+  }
+}
+set repeaters [vue_gate_wires $::env(TOP_CLOCK_WIRE_LENGTH) [vue_gate_paths $port_gates]]
+set bypassed [vue_bypass_delay_buffers $port_gates $repeaters]
+utl::info FLW 962 "[llength $port_gates] port gates: $repeaters repeaters on long wires, $bypassed delay buffers bypassed."
+estimate_parasitics -placement
 source [file join [file dirname [info script]] gate_balance.tcl]
 source [file join [file dirname [info script]] clock_sinks.tcl]
 vue_clock_sinks
@@ -18,10 +42,8 @@ read_sdc $::env(TOP_SDC_FILE)
 # Hold margin on the input ports alone
 # TOP_PORT_HOLD_MARGIN moves every data input's earliest arrival that many ps
 # before the SDC's, for the flow alone (the tree stage and, by the SDC that
-# this stage writes, the global route). The routed clock to the update
-# ports' skid registers came up to 71 ps after the mean arrival, and with
-# no margin there 256 of them missed hold by up to 27 ps once routed, past
-# what the ECO's swaps could mend (runs/hold-census.rst).
+# this stage writes, the global route), so that the flat design's earlier
+# reference still finds them met.
 if {[env_var_exists_and_non_empty TOP_PORT_HOLD_MARGIN]} {
   set margin $::env(TOP_PORT_HOLD_MARGIN)
   set core [at_mean_arrival clk]

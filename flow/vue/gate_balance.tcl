@@ -106,10 +106,24 @@ proc gate_lateness {behind latencies free_mean} {
 set before [lmap {gate behind} $gates {gate_lateness $behind $latencies $free_mean}]
 
 # Each gate moves to the ancestor net whose driver's output is earlier than
-# the gate's present pin by the gate's lateness, or by less.
+# the gate's present pin by the gate's lateness, or by less. Gates whose
+# registers capture an input port aim TOP_PORT_CLOCK_EARLY ps before the
+# others (skew_trim.tcl), since those registers' hold comes from the port.
+source [file join [file dirname [info script]] port_registers.tcl]
+set port_early [expr {[env_var_or_empty TOP_PORT_CLOCK_EARLY] eq "" ? 0 : $::env(TOP_PORT_CLOCK_EARLY) * 1e-12}]
+set port_registers {}
+foreach name [vue_port_captures] {
+  dict set port_registers [string map {\\ {}} $name]/CLK 1
+}
 set moved 0
 dict for {gate behind} $gates {
   set late [gate_lateness $behind $latencies $free_mean]
+  foreach pin $behind {
+    if {[dict exists $port_registers $pin]} {
+      set late [expr {$late + $port_early}]
+      break
+    }
+  }
   if {$late < 15e-12} continue
   set clock_pin [[$block findInst $gate] findITerm CLK]
   set here [clock_arrival_at $gate/CLK]

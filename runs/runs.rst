@@ -409,3 +409,43 @@ or DRC figure. Each row names its record in this folder.
      - 0
      - 187,911 cells over both levels; hold cells 422 (bank) and 1,462 (top), routed; 17.94 and 158.4 mW; 80 min
      - ``signoff-release-1.1.rst``
+   * - Update ports' capture clock of release 1.1, tree stage and routed (``make top-port-clock``)
+     - ``vue``
+     - measurement on the release run's databases
+     - n/a
+     - n/a
+     - skid registers +24.30 ps after the top's mean at FF, routed (+2.36 at the tree stage)
+     - n/a
+     - n/a
+     - ``net9664``: 126.4 um on M5, 36 ps slower at FF than estimated
+     - ``vue-port-clock.rst``
+   * - Flat timing of the whole design on release 1.1's databases
+     - both
+     - flat timing, SS and FF
+     - +5.17 (design, SS)
+     - 0
+     - -2.09 at FF (design, seven update-port inputs); bank ports +27.88
+     - n/a
+     - n/a
+     - FAIL flat_design at FF, as intended
+     - ``flat-whole-design.rst``
+   * - Two top builds of release 1.1 compared by content; tree stage four times in two folders
+     - ``vue``
+     - tree stage to GDS (compared), tree stage and global route (rerun)
+     - n/a
+     - n/a
+     - 163 and 155 misses before the ECO's swaps
+     - n/a
+     - n/a
+     - first differs at ``4_1_cts`` (ids and one net's pin order, from the scan walk's sort of handles); patched, repeats to the byte
+     - ``vue-repeat.rst``
+   * - Tree-stage trials a to g on release 1.1's placed top
+     - ``vue``
+     - tree stage (global route for trial e)
+     - n/a
+     - n/a
+     - port capture registers +24.70 (a) to -0.07 ps (g) after the mean at FF
+     - n/a
+     - n/a
+     - hold cells 1,297 (1.1) to 749 (g) at the tree stage
+     - ``vue-port-clock-trials.rst``

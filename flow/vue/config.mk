@@ -116,10 +116,13 @@ export ENABLE_DPO = 0
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export CTS_BUF_DISTANCE = 150
 # The update ports' skid gates get repeaters every 60 um on their clock
-# (cts.tcl), and the registers that capture an input port aim 20 ps before
-# the others at SS (skew_trim.tcl, runs/vue-port-clock.rst).
+# (cts.tcl), and the registers that capture an input port aim 10 ps before
+# the others at SS (skew_trim.tcl, runs/vue-port-clock.rst). At 20 ps the
+# leaves that they share with the register block and the counters came
+# 31 ps before the mean once routed, and core skew across both levels read
+# 116.19 ps at SS.
 export TOP_CLOCK_WIRE_LENGTH = 60
-export TOP_PORT_CLOCK_EARLY = 20
+export TOP_PORT_CLOCK_EARLY = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/cts.tcl
 export TOP_SDC_FILE = $(SDC_FILE)

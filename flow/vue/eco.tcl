@@ -256,6 +256,56 @@ set spread_after [vue_register_spread]
 utl::info FLW 982 "ECO: [llength $clock_swaps] clock cells swapped faster; register spread at SS and FF $spread_after ps ($spread_before before)."
 set row_swaps [vue_row_balance 0]
 
+# Late rows toward the window's lower middle
+# Core skew across both levels at SS is set by the latest bank rows against
+# the earliest top registers: on the first rebuild of release 1.2 the rows
+# stood 23, 14, 15 and 8 ps after their links, and core skew read 116.19 ps
+# against the 100 ps limit (u_bank4 at 524.07 ps). A row more than 4 ps
+# after its links takes one of its own cells a step faster, a cell a round.
+set insertion {}
+foreach corner {slow fast} {
+  set stream [open [file join [file dirname $::env(BANK_SLOW_LIB)] vue_bank_$corner.arrival]]
+  dict set insertion $corner [expr {[string trim [read $stream]] * 1e-12}]
+  close $stream
+}
+for {set round 1} {$round <= 8} {incr round} {
+  set links [link_means]
+  set faster 0
+  foreach entry [row_chains] {
+    lassign $entry row driver stages banks
+    if {[row_offset $banks $insertion $links] <= 4e-12} continue
+    foreach inst [row_cells $entry] {
+      set twin [row_twin $inst 1]
+      if {$twin ne "NULL"} {
+        utl::info FLW 978 "Bank row $row: [$inst getName] from [[$inst getMaster] getName] to [$twin getName]."
+        $inst swapMaster $twin
+        incr faster
+        break
+      }
+    }
+  }
+  if {!$faster} break
+  incr row_swaps $faster
+}
+utl::info FLW 975 "Bank rows after the lower target: [row_report [row_chains] $insertion]."
+
+# Hold margin on the input ports, as in the tree stage (cts.tcl)
+# This session holds both corners, so at_mean_arrival picks another
+# reference register than the sign-off, which times a corner a session: on
+# the first rebuild of release 1.2 lane 3's skid inputs met hold here and
+# missed by 0.16 ps at sign-off.
+if {[env_var_exists_and_non_empty TOP_PORT_HOLD_MARGIN]} {
+  set margin $::env(TOP_PORT_HOLD_MARGIN)
+  set core [at_mean_arrival clk]
+  set apb [at_mean_arrival pclk]
+  set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] scan_in[12]}]
+  set core_inputs [get_ports {upd*_valid upd*_data[*] drn_ready}]
+  set core_inputs [concat $core_inputs [delete_from_list [get_ports scan_in[*]] [get_ports scan_in[12]]]]
+  set_input_delay {*}$core -min [expr {-$margin}] $core_inputs
+  set_input_delay {*}$apb -min [expr {-$margin}] $apb_inputs
+  utl::info FLW 978 "Hold margin of $margin ps on the input ports in the ECO."
+}
+
 set setup_swaps [vt_setup_swaps]
 utl::info FLW 983 "ECO: [llength $setup_swaps] cells swapped to a faster threshold voltage for setup."
 set vt_swaps [vt_hold_swaps]

@@ -5,7 +5,10 @@ The plan was reviewed before any design work, from the requirements and the
 plan alone, by working concrete cases through it. A second review of the plan
 added cases S1 to S4. The clock entry and revision 2 of the bank constraint
 set changed the architecture after the first routed run, and a third review,
-again from the requirements and the plan alone, added cases C1 to C6. Each row gives the failing case, its severity, the fix
+again from the requirements and the plan alone, added cases C1 to C6. The
+early capture clock of the update ports and ``drn_ready`` (release 1.2)
+changed the plan's clock section, and a fourth review of that section, from
+the requirements and the section alone, added cases K1 to K10. Each row gives the failing case, its severity, the fix
 now in the design and the test or run that covers it. Runs named in the last
 column are runs of the top-level testbench (``+test=NAME``) unless stated
 otherwise. The "Status" column gives the result of that test or run on the
@@ -222,3 +225,97 @@ current design, or says that it has not been run yet.
      - The table gives each segment at the tree stage of the rebuilt top.
      - The top's tree-stage report
      - pass: the plan's table now gives each segment from the first routed top and the trial (vue-clock-west)
+   * - K1
+     - high
+     - The early group is aimed at SS only. With the 5% derate on a 300 to
+       500 ps capture clock, and wire-heavy leaves at the south edge that
+       come late at FF, input hold at FF may still miss.
+     - Late leaves of the group are judged at FF as well, against the fast
+       mean less the same share, and get a branch of their own. The input
+       ports keep 10 ps of hold margin in the flow, and hold repair runs at
+       both corners.
+     - Flat timing at FF, whole design (hold on every path from an update
+       port or ``drn_ready``); ``make top-port-clock`` on the routed top
+     - pass: flat whole-design hold at FF +1.10 ps, inside a bank, every update-port and drn_ready path above it; port capture registers at most +8.98 ps after the flat mean at FF, routed (vue-rebuild-1.2)
+   * - K2
+     - high
+     - 10 ps of margin is less than the 21 ps by which the routed skid clock
+       came later than its estimate in release 1.1, and nothing after the
+       tree stage holds the early target.
+     - The cause of the 21 ps (the 126 um run of M5) gets repeaters, and the
+       global route's repair and the ECO stage repair hold on the routed
+       clock, port paths included, at both corners.
+     - ``make top-port-clock`` on the tree stage and the routed top; flat
+       timing at FF after the ECO
+     - pass: the branch now has no net over 45 um; routed, lane 0's skid registers came -5.87 ps from the mean at FF (release 1.1: -1.81 estimated, +24.30 routed); the ECO keeps 10 ps of input hold margin since rebuild 1 missed by 0.16 ps at sign-off (vue-rebuild-1.2)
+   * - K3
+     - high
+     - Paths that the early group launches, such as the 32 value bits from
+       the port stage to the hash stage's skid register, lose the same
+       offset of hold and may take the delay cells that the input side saves.
+     - Those paths are repaired like any other register's, and counted in
+       the hold census's register-to-register class.
+     - Hold census of the routed top; top sign-off hold at FF
+     - pass: register-to-register hold cells 172 routed against 163 in release 1.1; top sign-off hold +2.81 ps at FF (vue-rebuild-1.2)
+   * - K4
+     - medium
+     - In shift mode a scan hop from an early register to an ordinary one
+       has no logic and loses the same time.
+     - The scan walk by clock leaf and the flow's shift-path timing repair
+       those hops with the other shift paths.
+     - Top sign-off hold in shift mode; scan shift simulation
+     - pass: top sign-off hold in shift mode met; scan shift simulation passes on the routed netlists (vue-rebuild-1.2)
+   * - K5
+     - medium
+     - Internal paths into the early group (the drain data into the drain
+       output register, the skid gates' enables) lose the early offset of
+       setup.
+     - Setup is repaired at SS with every path of the top.
+     - Top sign-off setup at SS; flat timing at SS
+     - pass: top sign-off and flat whole-design setup +7.33 ps at SS (vue-rebuild-1.2)
+   * - K6
+     - medium
+     - The early group is the earliest set of top sinks and uses part of the
+       100 ps core skew and of the 44.45 ps port skew.
+     - The group's offset is 10 ps at SS, and the ECO takes late bank rows
+       toward 0 ps after their links. Both limits are checked at SS and FF.
+     - Flat core skew at SS and FF; sign-off port skew at both levels
+     - pass: core skew 90.21 ps at SS and 67.87 ps at FF, top port skew 32.7 ps; with a 20 ps offset core skew read 116.19 ps at SS, which set the 10 ps and the ECO's row target (vue-rebuild-1.2)
+   * - K7
+     - medium
+     - Repeaters on the skid gates' clock seem to contradict the rule that a
+       far clock gate keeps its driver, bypassing by count does not balance
+       by delay, and a shared delay buffer moves other sinks.
+     - The plan says that the repeaters sit on the macro tree's nets above
+       the gate, while the rule concerns the gate's own pin. The gate taps
+       and the skew trim then balance the registers by delay at SS, and
+       other sinks under a bypassed buffer come early and are trimmed.
+     - The tree stage's gate and trim report (FLW-0957, FLW-0959, FLW-0962)
+       and ``make top-port-clock``
+     - pass: FLW-0962 gave 6 repeaters and 2 delay buffers bypassed, FLW-0957 gated registers 9 ps late on average; routed arrivals in vue-rebuild-1.2
+   * - K8
+     - medium
+     - "Reaches through logic alone" may take in more than the listed
+       registers, and a register of the group may share a leaf or a gate
+       with ordinary registers.
+     - The group is found by the netlist walk, whose members
+       ``make top-port-clock`` lists one by one, and the early target
+       applies by leaf, so an ordinary register on the same leaf moves too.
+     - ``make top-port-clock`` (its table of registers)
+     - open in part: the walk gives the listed registers, but the early target moves whole leaves, and the register block and counters sharing lane 1's leaves came 31 ps early in rebuild 1 (vue-rebuild-1.2); leaves of the group's own are not built
+   * - K9
+     - medium
+     - The branch of its own is not defined (what the new buffer drives), may
+       leave more than 40 um to the leaf, and runs after the slew pass.
+     - The new buffer drives the leaf buffer, not the registers. Clock slew
+       and capacitance are checked at sign-off on the routed top.
+     - Top sign-off (slew, capacitance, clocks)
+     - pass: clock slew, capacitance and clocks pass at sign-off on the routed top (vue-rebuild-1.2)
+   * - K10
+     - low
+     - "20 ps before the others" and "the 90th percentile less 20 ps" are
+       two references, and the scope first read as every input port.
+     - The plan names the trim target as the reference and the update ports
+       and ``drn_ready`` as the scope.
+     - The plan's clock section
+     - pass: revised in the plan

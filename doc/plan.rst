@@ -399,6 +399,41 @@ buffers in front of it until they reach the tree's 90th percentile, and a
 leaf that is more than 20 ps late takes its input from a nearby leaf's input
 net behind the same clock gate instead.
 
+Registers that capture an update port or ``drn_ready`` are clocked early.
+The group is found by a walk through the netlist from those ports across
+combinational cells. It holds the port stage of each ingress lane
+(``out_data``, ``skid_data``, the valid and ready flags and the skid gate)
+and the drain output register, and no APB register. The skew trim takes the
+group's leaves to its target less 10 ps at SS, where the target is the
+tree's 90th percentile and the mean ends within a few ps of it, and a skid
+gate's pin moves up its branch by 10 ps more than the gate taps would take
+it. The port paths have about 400 ps of setup in hand. The early capture
+clock gives their hold with few delay cells, and the input ports keep 10 ps
+of hold margin in the flow, which covers the flat design's reference (5.58 ps
+before the top's at FF in release 1.1). Paths that the group launches, into
+the hash stage and along the scan chains, get their hold from the flow's
+repair like any other register's. A leaf holds the group's registers and
+whatever else the tree builder clustered with them, so registers of the
+register block and the counters at the south edge move with it. With 20 ps
+they came 31 ps before the mean once routed, and core skew across both
+levels read 116.19 ps at SS.
+
+A leaf of the group that is still late at SS, or at FF against the fast mean
+less the same share of it, is given a branch of its own. A new buffer half
+way between the leaf buffer and the driver of its parent's input drives the
+leaf buffer, which leaves its parent. At the south edge those leaves hung on
+a buffer that drives 21 leaf buffers over 141 um of wire. The skid gates'
+clock paths run on the tree builder's macro tree, which carries the top's 38
+clock gates with wires of up to 152 um between buffers. On those paths every
+load more than 60 um from its driver gets a chain of repeaters, and for each
+repeater one of the tree builder's delay buffers on the same paths is
+bypassed, nearest the root first. The trim then delays whatever came early.
+In release 1.1 the skid registers came about 21 ps later once routed than
+the tree stage had estimated, almost all of it on one 126 um run of M5 in
+front of their leaf buffer (run records ``vue-port-clock`` and
+``vue-port-clock-trials``). The rule below that keeps a far clock gate on its
+driver applies to the gate's own pin, not to the tree above it.
+
 Before those steps, every register or clock gate more than 40 um from the
 buffer that drives it, or with more than 60 ps of clock slew at SS by the
 placement's estimate, moves to the nearest leaf net within 40 um whose
@@ -431,7 +466,9 @@ its root instead. The rows are set again twice on real wires: after the
 global route, on its parasitics, by moving a delay stage or by swapping one
 of the row's own trunk cells to the threshold voltage a step faster or
 slower; and in the ECO stage, on the extracted layout, by such swaps alone,
-which keep every route. On the first rebuilt top the routed trunk had put
+which keep every route. There a row more than 4 ps after its links then
+takes its own cells faster until it is not, since the latest rows set core
+skew against the earliest top registers. On the first rebuilt top the routed trunk had put
 row 0 40 to 52 ps after the other rows, against under 20 ps at the tree
 stage. This is how the registers on both sides of every bank port
 see nearly the same clock, whether the bank is mirrored or not, near the

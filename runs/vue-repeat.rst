@@ -199,8 +199,13 @@ The detailed route was not run in the experiments, with or without the fix
 (about 20 minutes and 19 GB on 14 threads). So it is not shown that the
 patched flow repeats through the detailed route and the ECO, nor whether
 the detailed router's result depends on database ids alone when no pin
-order changes. The bank's flow, ``make signoff`` and CI were not run with
-the patch. The patch was not committed. The pin-access variation of the
+order changes. The patch is in the flow since commit 7fcc038.
+
+With the patch and the new clock steps of release 1.2, the rebuild's tree
+stage on 14 threads (``base``) and trial g on 6 threads in another variant
+folder wrote byte-identical ``4_1_cts.odb`` files (md5 0082639f), and the
+bank, rebuilt from its tree stage with the patch, came out byte-identical to
+release 1.1's routed bank (``6_final.odb`` md5 b1b9c21f, views unchanged). The pin-access variation of the
 global route step was seen in one pair of runs on 4 threads. The two
 release builds also differ in size by 28 bytes at that stage, with the same
 pin-access indexes, and that difference was not traced.

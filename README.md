@@ -10,7 +10,7 @@ a flush the window streams out in vertex order. The design is built in ASAP7
 at 1.125 GHz (889 ps at SS) as a top level `vue` and a bank partition
 `vue_bank` that is hardened once and placed eight times.
 
-![Routed top level with its eight banks, release 1.1 run](runs/signoff-release-1.1-vue.png)
+![Routed top level with its eight banks, release 1.2 candidate](runs/vue-rebuild-1.2-vue.png)
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the plan review (`doc/design_review.rst`), the
@@ -19,16 +19,50 @@ integration notes (`doc/integration.rst`) and the protocol models
 
 ## Status
 
-**Release 1.1 is commit 4f09336.** `make signoff` from a clean checkout of
-that commit took 80 minutes on this 15-core machine and printed `SIGNOFF
-PASS vue_bank: 28 passed` and `SIGNOFF PASS vue: 29 passed`; flat timing of
-both levels met setup and hold on every bank port path of every instance at
-SS and FF with core skew 81.95 ps at SS, and every project check passed.
-`make handoff` built the hand-off views of both levels (29 files), and
-`signoff run signoff/NAME.toml --release` on the same databases printed
-`SIGNOFF PASS vue_bank: 29 passed` and `SIGNOFF PASS vue: 30 passed`
-(`signoff-release-1.1`). `runs/signoff.csv` holds that run's figures
-(`--record`).
+**Release 1.1 is commit 4f09336**, and it stays the release until release
+1.2's run from a clean checkout, with `make handoff` and `--release`, is
+done. Release 1.0 (commit 1e4b6b8) and release 1.1 stay buildable from their
+commits; each commit's `make signoff` runs the flat check of its own time.
+
+**Release 1.2 candidate, commit 2264502.** It clocks the registers that
+capture the update ports and `drn_ready` early, gives the update ports'
+skid gates a buffered clock, lowers the input ports' hold margin in the flow
+from 30 to 10 ps, walks the scan chains in a repeatable order, and judges
+the whole flat design. A `make signoff` of that commit in the working build
+tree (not a clean checkout; 68 minutes) printed `SIGNOFF PASS vue_bank: 29
+passed` and `SIGNOFF PASS vue: 30 passed`, and flat timing and every project
+check passed: whole-design setup +7.33 ps at SS and hold +1.10 ps at FF,
+core skew 90.21 ps at SS and 67.87 ps at FF (`vue-rebuild-1.2`). The bank
+came out byte-identical to release 1.1's. A `make signoff` from a clean
+checkout of 2264502 was started in the same session; `make handoff` and
+`signoff run --release` on it have not been run.
+
+| Item | Release 1.1 (`signoff-release-1.1`) | Candidate 2264502 (`vue-rebuild-1.2`) |
+|---|---|---|
+| Flat whole design, worst setup at SS | +5.17 ps | +7.33 ps |
+| Flat whole design, worst hold at FF | -2.09 ps (seven update-port inputs) | +1.10 ps (inside a bank) |
+| Update-port capture registers, routed, latest after the flat mean at FF | skid +27.03 ps, port +36.84 ps (`vue-port-clock`) | skid -0.55 ps, port +8.98 ps |
+| Top input-port hold margin in the flow | 30 ps | 10 ps |
+| Top hold cells, tree stage (scan / register / other) | 1,297 (323 / 131 / 843) | 828 (327 / 81 / 420) |
+| Top hold cells, routed (scan / register / other) | 1,462 (356 / 163 / 943) | 1,048 (345 / 172 / 531) |
+| Top ECO hold cells | 15 | 87 |
+| Routed cells, top and eight banks | 187,911 | 187,644 |
+| Cell area, bank / top | 2,904.8 / 4,336.4 um2 | 2,904.8 / 4,312.9 um2 |
+| Setup at SS, bank / top | +8.08 / +5.17 ps | +8.08 / +7.33 ps |
+| Hold at FF, bank / top | +1.10 / +3.10 ps | +1.10 / +2.81 ps |
+| Workload power at TT, bank / design | 17.94 / 158.4 mW | 17.94 / 158.3 mW |
+| Core skew, flat, SS / FF | 81.95 / 64.52 ps | 90.21 / 67.87 ps |
+| `make signoff` | 80 min, clean checkout | 68 min, working tree |
+
+The capture clock is the midpoint of early and late, as in the skew
+tables. Release 1.1's record quoted 72.69 ps for the same skid register,
+which is the hold path's derated late capture less its reference's derated
+early arrival; that figure was not measured on the candidate. Two top
+builds now repeat through the tree stage to the byte: the candidate's tree
+stage on 14 threads and its trial on 6 threads wrote the same
+`4_1_cts.odb`. Before the scan walk's fix, two builds parted there because
+it sorted cell handles, which follow memory addresses (`vue-repeat`). Two
+builds of the candidate were not compared through the detailed route.
 
 Release 1.1 recovers the cells that 1.0 spent on hold repair, with the RTL,
 the outlines, the bank constraint set (revision 2) and every target of 1.0
@@ -68,11 +102,13 @@ signoff` there took 163 minutes and gave SIGNOFF PASS at both levels,
 | Core skew, flat, SS / FF | 92.31 / 87.26 ps | 81.95 / 64.52 ps |
 | `make signoff`, clean checkout | 163 min | 80 min |
 
-The bank's count meets its target (at most 980). The top's misses its
-target of at most 1,215 by 247 cells and stands in `signoff/pending`
-(`release-1.1:top_hold_cells`): the input-port class grew, since the top's
-input ports keep 30 ps of hold margin for the update ports' skid
-registers, whose routed gated clock comes about 70 ps late (`hold-rebuild`).
+The bank's count meets its target (at most 980). In release 1.1 the top's
+misses its target of at most 1,215 by 247 cells and stands in
+`signoff/pending` (`release-1.1:top_hold_cells`): the input-port class grew,
+since the top's input ports kept 30 ps of hold margin for the update ports'
+skid registers, whose routed gated clock came late (`hold-rebuild`,
+`vue-port-clock`). The candidate 2264502 meets it with 1,135 cells
+(`vue-rebuild-1.2`), and the row stays until release 1.2's run.
 
 The table below is release 1.1's. Every figure below comes from its run (`signoff-release-1.1`, commit 4f09336)
 unless another run is named. The RTL is frozen at commit add9b78 (see the
@@ -95,35 +131,37 @@ plan, section RTL freeze).
 | Core skew | at most 100 ps | 81.95 ps at SS, 64.52 ps at FF over 30,225 registers of both levels | `signoff-release-1.1` |
 | Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.40% VDD, 0.41% VSS; top 1.29% VDD, 1.15% VSS; sum 1.70% | `signoff-release-1.1` |
 | SRAM power | at least 3.5 mW each | 3.509 mW (estimate on the abstract model) | `make check-targets`, `signoff-release-1.1` |
-| Flat setup and hold on partition ports | non-negative | met on every bank port path at SS and FF (worst: setup +243.81 ps at SS, hold +27.88 ps at FF); design worst setup +5.17 ps at SS, hold -2.09 ps at FF on five top input ports (see Open) | `signoff-release-1.1` |
+| Flat setup and hold on partition ports | non-negative | met on every bank port path at SS and FF (worst: setup +243.81 ps at SS, hold +27.88 ps at FF); design worst setup +5.17 ps at SS, hold -2.09 ps at FF on seven top input ports (see Open); candidate 2264502: design +7.33 ps and +1.10 ps, bank ports +238.71 and +18.96 ps | `signoff-release-1.1`, `flat-whole-design`, `vue-rebuild-1.2` |
 | Four-state outputs after reset | none unknown | 479 signals known from 48 cycles after reset | `make check-four-state` |
 | Coverage | 90% lines and branches | bank 100% and 100%; top 99.7% lines, 99.6% branches | sign-off `coverage`, `signoff-release-1.1` |
 | Mutants | 85% of 30, 70% of 20 | bank 96.7% (29 of 30) and 85% (17 of 20); top 93.3% (28 of 30) and 95% (19 of 20) | sign-off `mutants`, `signoff-release-1.1` |
 
 ## Open
 
-- The top's routed hold-cell count, 1,462, misses release 1.1's target of
-  at most 1,215 (`signoff/pending`, `release-1.1:top_hold_cells`). Of the
-  1,462, 943 serve top input ports, which keep 30 ps of hold margin in the
-  flow because the update ports' skid registers take a gated clock that
-  comes about 70 ps late once routed (152 um from the tree, 126 um of it on
-  M5, to `clkbuf_leaf_8_clk` in the first attempt of the release run). The
-  placement's estimate reads such long clock wires as short, so the tree
-  stage's skew trim leaves them late (`vue-eco-clock`, `hold-rebuild`,
-  `signoff-release-1.1`).
-- Flat timing of the released design reads -2.09 ps of hold at FF on five
-  update-port input paths into skid registers
-  (`u_ingress0.u_port.skid_data[44]/D` at worst), which the top's own
-  sign-off meets (+3.48 ps on that endpoint). The input delay refers to the
-  register at the session's mean clock arrival (`at_mean_arrival`), which
-  each session picks for itself, and the capture clock is that late gated
-  clock, so these paths hold by a few ps that the choice of reference moves.
-  The flat check judges bank port paths only, and it passes
-  (`signoff-release-1.1`). 1.0's flat design worst hold was +0.01 ps.
-- The top's flow is not repeatable to the byte: two builds from the same
-  placed top, on 14 threads each, gave routed tops with 163 and 155 hold
-  misses at FF before the ECO's swaps. The bank's databases and views
-  repeated to the byte (`signoff-release-1.1`).
+- Release 1.2 is not released: the run from a clean checkout of 2264502,
+  `make handoff`, `signoff run --release` and `runs/signoff.csv` for it are
+  still to come. Until then release 1.1 stands, with the misses below.
+- Release 1.1: the top's routed hold-cell count, 1,462, misses the target
+  of at most 1,215 (`signoff/pending`, `release-1.1:top_hold_cells`); flat
+  timing of its databases reads -2.09 ps of hold at FF on seven update-port
+  input paths into skid registers (`u_ingress0.u_port.skid_data[44]/D` at
+  worst), so the whole-design flat check fails there (`flat-whole-design`).
+  Both are met by the candidate.
+- The early target applies by clock leaf, and the tree builder's leaves at
+  the south edge mix the port registers with the register block, the
+  counters and the control, which move early with them (31 ps before the
+  mean at SS with a 20 ps offset, so the offset is 10 ps). Leaves of the
+  group's own are not built. Lane 2's skid gate took a repeater without a
+  bypassed delay buffer, so its skid registers stand at the mean, not before
+  it, and most of the input-port hold cells sit on lane 2 (`vue-rebuild-1.2`).
+- The ECO stage keeps the flow's 10 ps of input-port hold margin, since its
+  session holds both corners and picks another reference register than the
+  sign-off; that took its hold cells from 15 to 87.
+- Two builds were shown to repeat through the tree stage (and the global
+  route on 4 threads, `vue-repeat`), not through the detailed route and the
+  ECO. The global-route step's pin access gave 36 cells different indexes
+  in one pair of runs (OpenROAD's detailed-router pin access), with the
+  same access points.
 - The ECO stage runs one round of cells. A second round left 18 nets that
   its detailed route had ripped up without wires (`signoff-release-1.1`).
   It times a moved register's clock pin without the pin's wire and load,
@@ -155,7 +193,8 @@ is in this repository.
 | `make rtl-checks` | Four-state simulation, latency and cache decision, each with its fault run |
 | `make check-scan-bank`, `check-scan-top` | Scan shift simulation of the routed netlists |
 | `make check-targets`, `check-targets-placed` | SLVT share, SRAM power, scan chains, routing layers and M6 bands, channels |
-| `make flat-timing` | Flat timing and core skew of both levels in OpenSTA, at SS and FF |
+| `make flat-timing` | Flat timing of both levels in OpenSTA at SS and FF: every path of the whole design (setup at SS, hold at FF), the bank port paths of every instance, and core skew; `make flat-timing-faults` shows each verdict failing on bad constraints (`flat-whole-design`) |
+| `make top-port-clock` | Clock arrival of every register and gate that captures an update port or `drn_ready`, against the mean, with the clock path and its wire by layer, one corner a session (`TOP_BRANCH_STAGE=4_1_cts` or `6_final`, `vue-port-clock`) |
 | `make bank-final`, `make top-final` | The flow of each level to GDS, with every stage's database kept under `build/` |
 | `make top-eco` | The ECO stage on the routed top: late clock branches, the bank rows, setup and hold mended by threshold-voltage swaps, then one round of delay cells and clock-pin moves for what the swaps leave, with an incremental route of their nets (`TOP_ECO_CELLS=1`, `TOP_ECO_CELL_ROUNDS=1`); with `TOP_ECO_SWAPS_ONLY=0` it goes on to slew, capacitance and hold repair with a route of the changed nets, which has not yet routed to the end on a routed top (`vue-eco-trial`) |
 | `make bank-hold-census`, `top-hold-census` | Every hold cell of a level's tree-stage database (or routed one, `CENSUS_STAGE=6_final` / `TOP_CENSUS_STAGE=6_final`) by the class of path it serves, each pin timed before repair, after it and at FF alone (`hold-census`) |
@@ -169,6 +208,6 @@ about eight cores in all: the function checks of each level, the bank's flow
 through placement with its checks and early sign-off, the top's synthesis
 and early sign-off on views of the bank's floorplan, and the RTL checks. Run
 one at a time on three threads each they took 43.6 minutes; with the lanes
-the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME, in 451 s on commit 451d101 (the ECO cells and the scan walk fault case), with an empty HOME, and in 440 s on commit 9e2893a (release 1.1's records), with an empty HOME. Each flow stage keeps the content
+the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME, in 451 s on commit 451d101 (the ECO cells and the scan walk fault case), with an empty HOME, in 440 s on commit 9e2893a (release 1.1's records), with an empty HOME, and in 811 s on commit ac2a15f (the new clock steps; run beside a top rebuild on 14 threads), with an empty HOME. Each flow stage keeps the content
 hashes of its inputs, so a new checkout reuses a build folder whose inputs
 have not changed.

@@ -59,6 +59,10 @@ Rebuild 2, commit 2264502 (19:00 to 20:08, 68 min)
    FF: PASS flat_ports: bank port paths of 8 instances, worst setup +547.77 ps, worst hold +18.96 ps at FF
    FF: PASS flat_skew: core skew 67.87 ps at FF (limit 100 ps)
 
+The flow's picture of the top's worst path after the ECO:
+
+.. image:: vue-rebuild-1.2-vue-worst-path.png
+
 Every project check passed (scan chains and shift simulation, SLVT share,
 SRAM power, routing layers, floorplan, four-state, latency and cache
 decision with their fault runs). The worst hold path of the whole flat

@@ -10,7 +10,7 @@ chains. What each port does is specified in "Polypody-VUE interface", and
 why the engine is built this way in "Polypody-VUE design plan".
 
 Both levels are signed off by one ``make signoff`` from a clean checkout
-(``signoff-release-1.1``, release 1.1), and the hand-off views come from that run's
+(``signoff-release-1.2``, release 1.2), and the hand-off views come from that run's
 databases. What is still open is listed at the end. Figures named by a run come from the record
 of that name under ``runs/``.
 
@@ -125,9 +125,9 @@ north to the same root. The new entry shortens that run to about 90 um.
 =============================================  ==============  ==============  ========================
 Figure                                         SS              FF              Source
 =============================================  ==============  ==============  ========================
-``clk`` pin to the top's registers             419 to 495 ps   279 to 335 ps   ``signoff-release-1.1``
-``clk`` pin to the banks' registers            433 to 501 ps   275 to 340 ps   ``signoff-release-1.1``
-Core skew over both levels                     81.95 ps        64.52 ps        ``signoff-release-1.1`` (limit
+``clk`` pin to the top's registers             421 to 511 ps   275 to 333 ps   ``signoff-release-1.2``
+``clk`` pin to the banks' registers            436 to 507 ps   284 to 342 ps   ``signoff-release-1.2``
+Core skew over both levels                     90.21 ps        67.87 ps        ``signoff-release-1.2`` (limit
                                                                                100 ps)
 Bank pin to bank registers, mean               192.8 ps        125.5 ps        ``vue_bank-signoff``
                                                                                (routed views)
@@ -194,9 +194,9 @@ its package and bumps lies outside the engine's 3%.
 Level         Share   Path                         Measured
 ============  ======  ===========================  =====================================
 ``vue``       2.5%    Bumps to the bank pins and   1.29% on VDD, 1.15% on VSS
-                      the top's cells              (``signoff-release-1.1``)
+                      the top's cells              (``signoff-release-1.2``)
 ``vue_bank``  0.5%    Bank pins to the bank's      0.40% on VDD, 0.41% on VSS
-                      cells                        (``signoff-release-1.1``)
+                      cells                        (``signoff-release-1.2``)
 Total         3.0%    Bumps to every cell
 ============  ======  ===========================  =====================================
 
@@ -278,7 +278,7 @@ bits are ignored and whose ``scan_out`` bits read 0 while it is low. The scan
 flop has only an inverted output, so a chain of odd length (the bank chains
 and the top's chains of 423 flops) returns its pattern inverted. In functional
 operation both test inputs must be 0. The scan shift simulation passed through
-all 69 chains of the routed netlists (``signoff-release-1.1``).
+all 69 chains of the routed netlists (``signoff-release-1.2``).
 
 Views
 -----
@@ -393,8 +393,10 @@ registers; flat timing reads the banks' netlists and takes it over all 30,257
 clock pins of both levels, SRAMs included, so it picks another register for
 ``clk``. ``make flat-timing`` prints its choice per clock and corner (lines
 ``reference`` in each session's log, and the table in ``flat_timing.rpt``).
-Release 1.1's references for ``clk``, arrival as the midpoint of early and
-late, with the early arrival, where an input's hold path starts, in brackets:
+Release 1.2's references for ``clk``, arrival as the midpoint of early and
+late. The top's sign-off references are the pins that its effective SDC
+names, with the arrival that it records for them (``sta.tsv``); the flat references and their early arrivals, where
+an input's hold path starts, come from ``make flat-timing``:
 
 .. list-table::
    :header-rows: 1
@@ -408,61 +410,64 @@ late, with the early arrival, where an input's hold path starts, in brackets:
      - Run
    * - Top sign-off
      - SS
-     - ``u_link2/bank_req_value[17]$_DFFE_PP_``
-     - 440.51 (409.78)
-     - 5,081 pins: 440.51 ps
-     - 79.6, 223.3
-     - ``signoff-release-1.1`` (``make signoff``)
+     - ``u_link3/drn_data[54]$_DFF_P_``
+     - 441.22 (not measured)
+     - 5,081 pins: 441.22 ps
+     - 102.4, 288.8
+     - ``signoff-release-1.2``
    * - Top sign-off
      - FF
-     - ``u_drain_output.write_pointer[3]$_SDFFE_PP0P_``
-     - 297.72 (277.56)
-     - 5,081 pins: 297.70 ps
-     - 82.7, 530.0
-     - ``signoff-release-1.1`` (``make signoff``)
+     - ``u_crossbar.g_bank[3].u_arbiter.last[1]$_SDFFE_PP1P_``
+     - 294.91 (not measured)
+     - 5,081 pins: 294.91 ps
+     - 96.4, 173.7
+     - ``signoff-release-1.2``
    * - Flat
      - SS
-     - ``u_bank6/u_rmw.s3_data[13]$_DFF_P_``
-     - 455.16 (421.51)
-     - 30,257 pins: 455.16 ps
-     - 25.4, 563.5
-     - ``flat-whole-design``
+     - ``u_bank4/u_queue.lookup_value[10]$_DFFE_PP_``
+     - 458.89 (425.76)
+     - 30,257 pins: 458.89 ps
+     - 64.1, 401.9
+     - ``signoff-release-1.2``
    * - Flat
      - FF
-     - ``u_bank7/u_queue.g_entry[30].entry[38]$_DFF_P_``
-     - 294.97 (271.99)
-     - 30,257 pins: 294.97 ps
-     - 142.5, 496.3
-     - ``flat-whole-design``
+     - ``u_bank4/u_queue.g_entry[23].entry[17]$_DFF_P_``
+     - 301.08 (278.75)
+     - 30,257 pins: 301.08 ps
+     - 70.8, 371.7
+     - ``signoff-release-1.2``
 
-The sign-off records only the midpoint. The early arrivals of its
-references are those of the same pins in the flat session, where they
-arrive at the same midpoints. At SS the flat reference stands 14.66 ps later
-than the sign-off's (11.73 ps on the early arrival) and about 394 um away. At
-FF it stands 2.75 ps earlier (5.58 ps on the early arrival) and about 94 um
-away. Those 5.58 ps are the gap between the sign-off's +3.48 ps and flat
-timing's -2.09 ps of hold at ``u_ingress0.u_port.skid_data[44]/D``. For
-``pclk`` both views pick the same register at each corner
-(``u_apb_slave.u_acknowledge_sync.data_out$_DFF_P_``, 76.79 ps at SS;
-``u_apb_slave.address[3]$_DFFE_PP_``, 47.77 ps at FF). Flat timing now
-judges the whole design as well as the bank port paths, so it fails on
-release 1.1's databases with these references (``flat-whole-design``).
+At SS the flat reference stands 17.67 ps later than the sign-off's mean and
+about 151 um away; the update ports' inputs keep hundreds of ps of setup
+slack, so this costs nothing. At FF it stands 6.17 ps later and about 224 um
+away, which gives the top's input ports 6.17 ps more hold in the flat view
+than in the sign-off. For ``pclk`` both views pick the same register at
+each corner (``u_apb_slave.write_data[0]$_DFFE_PP_``, 76.75 ps at SS;
+``u_apb_slave.write_data[7]$_DFFE_PP_``, 47.71 ps at FF).
+
+In release 1.1 the flat reference at FF stood 2.75 ps before the sign-off's
+(5.58 ps on the early arrival), and the update ports' skid registers took
+their clock late, so flat timing read -2.09 ps of hold at
+``u_ingress0.u_port.skid_data[44]/D`` where the sign-off read +3.48 ps.
+Flat timing judges the whole design as well as the bank port paths, and it
+fails on release 1.1's databases for that reason (``flat-whole-design``).
 
 Open at hand-off
 ----------------
 
-Both levels pass sign-off. ``signoff/pending`` holds one project target of
-release 1.1, the top's hold-cell count, which does not bear on the
-integrator. Points for the integrator:
+Both levels pass sign-off, and ``signoff/pending`` is empty. Points for the
+integrator:
 
-* The top's hold slack is small (+3.10 ps at FF on a scan hop in the drain
-  output registers, ``signoff-release-1.1``); the chip's clock must reach
+* The top's hold slack is small (+2.81 ps at FF on a scan hop in the
+  crossbar heads, ``signoff-release-1.2``); the chip's clock must reach
   the ``clk`` pin with the slew that the SDC assumes.
-* The update ports' input paths hold at FF with little margin. The top's
-  sign-off meets them (+3.48 ps at ``u_ingress0.u_port.skid_data[44]/D``),
-  and flat timing with the banks' netlists reads -2.09 ps on that endpoint,
-  so the chip should not let the update ports' inputs change sooner after
-  the clock edge than the SDC's minimum input delay allows, and should keep
-  a few ps to spare.
+* The input ports hold at FF with about 12 ps to spare in the top's own
+  view: +12.05 ps on the update ports' data
+  (``u_ingress2.u_port.out_data[10]/D``), +12.57 ps on their valid inputs,
+  +14.12 ps on ``drn_ready`` and +13.04 ps on the APB inputs
+  (``make top-port-clock`` on the release run's routed top and its FF
+  extraction, one corner in the session). In flat timing their reference
+  stands 6.17 ps later, which adds as much to their hold. The chip should not let these inputs change
+  sooner after the clock edge than the SDC's minimum input delay allows.
 * SRAM power (3.509 mW at the lowest) and the IR drop rest on the
   typical-only abstract model of ``fakeram_256x64``.

@@ -174,5 +174,5 @@ top-port-clock:
 	    $(if $(filter 6_final,$(TOP_BRANCH_STAGE)),BRANCH_SPEF=$(TOP_BRANCH_RESULTS)/6_final.spef) \
 	    BRANCH_OUT=$(TOP_BRANCH_DIR)/$$corner.tsv RUN_LOG_NAME_STEM=port_clock_$(TOP_BRANCH_STAGE)_$$corner \
 	    > $(TOP_BRANCH_DIR)/$$corner.log 2>&1 || { tail -20 $(TOP_BRANCH_DIR)/$$corner.log; exit 1; }; \
-	  grep -E '^(class|clock path|  )|FLW-0990' $(TOP_BRANCH_DIR)/$$corner.log; \
+	  grep -E '^(class|clock path|input hold|  )|FLW-0990' $(TOP_BRANCH_DIR)/$$corner.log; \
 	done

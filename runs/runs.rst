@@ -449,3 +449,43 @@ or DRC figure. Each row names its record in this folder.
      - n/a
      - hold cells 1,297 (1.1) to 749 (g) at the tree stage
      - ``vue-port-clock-trials.rst``
+   * - Rebuild 1 of the top with the early port clock (working tree, commit 51b35b9)
+     - both
+     - GDS, full sign-off (SIGNOFF PASS vue_bank 29; vue failed hold), flat timing
+     - +8.08 (flat design)
+     - 0
+     - -0.16 (top, lane 3 skid inputs); flat design +1.10
+     - 0
+     - 0
+     - core skew 116.19 ps at SS (FAIL flat_skew); 75 min
+     - ``vue-rebuild-1.2.rst``
+   * - Rebuild 2 (working tree, commit 2264502)
+     - both
+     - GDS, full sign-off (SIGNOFF PASS vue_bank 29 and vue 30), flat timing, every project check
+     - +8.08 (bank), +7.33 (top)
+     - 0
+     - +1.10 (bank), +2.81 (top); flat design +1.10
+     - 0
+     - 0
+     - 187,644 cells; top hold cells 1,048 routed and 87 from the ECO; 68 min
+     - ``vue-rebuild-1.2.rst``
+   * - Release run of 1.2 (``make signoff``, clean checkout of 004bf4d), ``make handoff``, ``--release``
+     - both
+     - GDS, full sign-off (SIGNOFF PASS vue_bank 28 and vue 29; --release PASS 29 and 30), flat timing, every project check
+     - +8.08 (bank), +7.33 (top); flat design +7.33
+     - 0
+     - +1.10 (bank), +2.81 (top); flat design +1.10 at FF
+     - 0
+     - 0
+     - 187,644 cells over both levels; top hold cells 1,048 routed and 87 from the ECO; 17.94 and 158.3 mW; 130 min
+     - ``signoff-release-1.2.rst``
+   * - Second build of the 1.2 top from the release run's placed database
+     - ``vue``
+     - tree stage to the ECO stage (compared, not signed off)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - every database byte-identical to the release run's; SPEF and GDS differ only in dates; 57 min
+     - ``signoff-release-1.2.rst``

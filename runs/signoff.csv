@@ -3,19 +3,19 @@ vue,bench_cycles,14411
 vue,bench_saturated_end_ns,4315.2
 vue,bench_saturated_start_ns,1113
 vue,bench_updates_per_cycle,3.254
-vue,cell_area_um2,4336.37
+vue,cell_area_um2,4312.88
 vue,core_area_um2,118834
 vue,die_area_um2,119221
 vue,excepted_endpoints,520
 vue,exceptions,27
-vue,hold_slack_ns,0.003098
+vue,hold_slack_ns,0.002806
 vue,max_delays_ns,10.889
 vue,period_ns,0.889
-vue,power_mw,158.421
-vue,setup_slack_ns,0.005171
+vue,power_mw,158.305
+vue,setup_slack_ns,0.007325
 vue,synth_cells,21131
 vue,timed_endpoints,22552
-vue,wire_length_um,450297
+vue,wire_length_um,450815
 vue_bank,bench_cycles,14411
 vue_bank,bench_saturated_end_ns,4315.2
 vue_bank,bench_saturated_start_ns,1113

@@ -209,3 +209,13 @@ release 1.1's routed bank (``6_final.odb`` md5 b1b9c21f, views unchanged). The p
 global route step was seen in one pair of runs on 4 threads. The two
 release builds also differ in size by 28 bytes at that stage, with the same
 pin-access indexes, and that difference was not traced.
+
+Release 1.2
+-----------
+
+The release run of 1.2 and a second build of its top from the same placed
+database, both on 14 threads in two folders, wrote the same bytes at every
+stage from ``4_1_cts`` through the detailed route and the ECO stage; only
+the dates in the SPEF and the GDS differ (``signoff-release-1.2``). So the
+patched flow repeats through the detailed route, and the pin-access
+variation seen above did not recur.

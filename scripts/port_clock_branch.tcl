@@ -222,3 +222,10 @@ dict for {class entry} $latest {
     puts [format "  %-28s %-22s %-14s out %7.2f ps  net %-28s fanout %3s  wire %s" $inst $master $location [expr {$time * 1e12}] $net $fanout $wire]
   }
 }
+
+# Worst hold of each input group at this corner
+foreach group {upd*_data* upd*_valid drn_ready apb_*} {
+  foreach path [find_timing_paths -from [get_ports $group] -path_delay min -group_path_count 1] {
+    puts [format "input hold %-12s %7.2f ps at %s" $group [expr {[$path slack] * 1e12}] [get_full_name [$path pin]]]
+  }
+}

@@ -173,6 +173,6 @@ about eight cores in all: the function checks of each level, the bank's flow
 through placement with its checks and early sign-off, the top's synthesis
 and early sign-off on views of the bank's floorplan, and the RTL checks. Run
 one at a time on three threads each they took 43.6 minutes; with the lanes
-the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME, in 451 s on commit 451d101 (the ECO cells and the scan walk fault case), with an empty HOME, in 440 s on commit 9e2893a (release 1.1's records), with an empty HOME, in 811 s on commit ac2a15f (the new clock steps; run beside a top rebuild on 14 threads), with an empty HOME, and in 500 s on commit 7619a7b (the release 1.2 candidate and its records; later commits change docs only), with an empty HOME. Each flow stage keeps the content
+the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME, in 451 s on commit 451d101 (the ECO cells and the scan walk fault case), with an empty HOME, in 440 s on commit 9e2893a (release 1.1's records), with an empty HOME, in 811 s on commit ac2a15f (the new clock steps; run beside a top rebuild on 14 threads), with an empty HOME, in 500 s on commit 7619a7b (the release 1.2 candidate and its records), with an empty HOME, and in 634 s on commit 123e29b (release 1.2's records), with an empty HOME. Each flow stage keeps the content
 hashes of its inputs, so a new checkout reuses a build folder whose inputs
 have not changed.

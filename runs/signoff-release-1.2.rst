@@ -29,7 +29,7 @@ Step                                   Clock (UTC)      Minutes
 =====================================  ===============  ========
 
 Inside ``make signoff``, the bank's flow from synthesis to views took 27
-minutes, the top's flow 57 (detailed route 29.4 of them), the ECO stage 13,
+minutes, the top's flow 58 (detailed route 29.4 of them), the ECO stage 13,
 and the top's sign-off and the project checks the rest. The same steps took
 80 minutes in release 1.1's run; the top's detailed route alone took about
 20 minutes then. This run was on another machine of the same kind, and its

@@ -8,7 +8,11 @@ set changed the architecture after the first routed run, and a third review,
 again from the requirements and the plan alone, added cases C1 to C6. The
 early capture clock of the update ports and ``drn_ready`` (release 1.2)
 changed the plan's clock section, and a fourth review of that section, from
-the requirements and the section alone, added cases K1 to K10. Each row gives the failing case, its severity, the fix
+the requirements and the section alone, added cases K1 to K10. The counters
+change of release 1.3 (saturation and writes) changed the interface and
+added the plan's ECO section, and a fifth review of those sections and of the
+ECO's ``[frozen]`` table, from the requirements and that text alone, added
+cases E1 to E11. Each row gives the failing case, its severity, the fix
 now in the design and the test or run that covers it. Runs named in the last
 column are runs of the top-level testbench (``+test=NAME``) unless stated
 otherwise. The "Status" column gives the result of that test or run on the
@@ -319,3 +323,102 @@ current design, or says that it has not been run yet.
        and ``drn_ready`` as the scope.
      - The plan's clock section
      - pass: revised in the plan
+   * - E1
+     - medium
+     - The text gave no cycle for an event, and "added at edge t+2 or t+3"
+       cannot hold for ``MERGED`` and ``RMW``, whose events come from the banks
+       through the link registers, so a test cannot tell which events a write
+       or a clear discards.
+     - The interface now defines the boundary at the counter's input (events
+       that reach it by the serving cycle are lost, later ones are added) and
+       states the rule at the ports for ``ACCEPTED``, ``DROPPED`` and
+       ``DRAINED``, and says that ``MERGED``, ``RMW`` and ``STALL`` are exact
+       after a write only with no update in flight.
+     - Run ``counters`` (a write under traffic)
+     - STATUS_E1
+   * - E2
+     - medium
+     - "The last three cycles" counted from the cycle after the write would
+       discard an event that the logic adds, and ``CLEAR_COUNTERS`` did not say
+       when the counters read 0.
+     - One rule in the Counters table: a write served in cycle s is read from
+       s+1, and ``CLEAR_COUNTERS`` acts as a write of 0 served one cycle after
+       its ``CMD`` write. At the ports: updates before the access begins are
+       lost, those after ``apb_pready`` rises are added.
+     - Run ``counters``
+     - STATUS_E2
+   * - E3
+     - high
+     - Step 3 took out all fill and step 6 put new fill back under new names,
+       so every start filler would count as removed and the new ones as added,
+       while the plan said that no cell is removed.
+     - The ECO notes each filler, puts back every one that no new cell covers
+       under its own name and place, and fills only the gaps that are left. The
+       fillers under the new cells stand under ``except`` with that reason.
+     - Sign-off ``frozen`` on the ECO's database
+     - STATUS_E3
+   * - E4
+     - medium
+     - The ECO's sign-off configuration had none of its own targets, so nothing
+       held the cells added to 954.
+     - Goals on ``cells_added`` (954), ``cells_moved`` (0) and ``power_mw`` (1%
+       over release 1.2).
+     - Sign-off ``goals``
+     - STATUS_E4
+   * - E5
+     - low
+     - The repair's buffers were never legalized, and nothing repaired timing
+       after the route.
+     - The plan legalizes the repair's cells with the start cells locked, and
+       says why no repair follows the route (290 ps of setup at the counters,
+       added delay on every hold path, the bridge's bound on the write data).
+     - Sign-off ``placement`` and ``slack``
+     - STATUS_E5
+   * - E6
+     - medium
+     - No run of the verification plan covered counter writes, saturation, or a
+       write or clear against events, and saturation cannot be reached from
+       zero in a simulation.
+     - A twelfth run presets each counter near the top, drives it over with a
+       multi-event step for ``MERGED`` and ``RMW``, and checks writes and
+       ``CLEAR_COUNTERS`` under traffic. The model takes counter writes and
+       stops at the top.
+     - Run ``counters``, model self-test
+     - STATUS_E6
+   * - E7
+     - low
+     - "Pipeline D = old and not load" empties the pipeline under a clear only
+       if release 1.2's D nets are 0 under a clear.
+     - The plan states that they are, as the release 1.2 RTL clears both
+       pipeline registers under reset and clear.
+     - Sign-off ``equiv`` against the patched synthesis
+     - STATUS_E7
+   * - E8
+     - low
+     - A counter write "without PSLVERR" contradicted the rule that every
+       access during a core reset ends with ``PSLVERR``.
+     - Dropped from the Counters table; the Resets section rules.
+     - The interface
+     - pass: revised
+   * - E9
+     - low
+     - "Each command is accepted in one state only" contradicted
+       ``CLEAR_COUNTERS``, which is accepted in every state.
+     - The sentence now excepts ``CLEAR_COUNTERS``.
+     - The interface
+     - pass: revised
+   * - E10
+     - low
+     - The balance rule, the read sampling and the write rules were stated
+       twice, in different words.
+     - Each rule stands once, in Counters, and the other places refer to it.
+     - The interface
+     - pass: revised
+   * - E11
+     - low
+     - "A counter at 0xFFFFFFFF knows that the pass outran it" is false after
+       exactly 2^32 - 1 events or a write of 0xFFFFFFFF.
+     - Reworded: such a counter has counted at least 2^32 - 1 events since it
+       was last set, or was written with that value.
+     - The interface
+     - pass: revised

@@ -9,6 +9,11 @@ window streams out in vertex order. This document gives everything that is seen
 at the ports and registers of the top level ``vue`` and of the bank partition
 ``vue_bank``, to the level needed to verify them.
 
+It describes release 1.3. Release 1.3 differs from release 1.2 only in the six
+status counters: in release 1.2 they wrap at 2^32 and ignore writes (they
+are read-only), and in release 1.3 they stop at 0xFFFFFFFF and a write sets
+them (section Counters). Ports, pins, clocks and banks are the same.
+
 A cycle is one period of ``clk``. "Cycle t" is the interval after rising edge
 t, and a register loaded at edge t shows its value in cycle t. A handshake
 (``valid`` and ``ready`` both high in a cycle) transfers one word at the edge
@@ -184,7 +189,7 @@ The engine is always in one of five states, shown in ``STATUS.STATE``.
      - Properties stream out on the drain port
 
 Reset leaves the engine in ``IDLE``. Commands are written to ``CMD``. Each
-command is accepted in one state only, and ``RUN`` is the only way into the run
+command but ``CLEAR_COUNTERS`` is accepted in one state only, and ``RUN`` is the only way into the run
 state. Reset, ``INIT``, ``FLUSH`` and ``DRAIN`` all leave ingress closed.
 
 .. list-table::
@@ -217,7 +222,8 @@ more than one of bits ``[4:0]`` set, does nothing and sets ``STATUS.ERR``.
 Bits ``[31:5]`` of ``CMD`` are ignored, and a write with none of bits ``[4:0]``
 set does nothing. Every error comes from an APB write, and only one access is
 served at a time, so setting and clearing ``ERR`` never meet in one cycle. A write to ``CTRL``, ``WINDOW`` or ``INIT_VALUE``
-outside ``IDLE`` is ignored and sets ``STATUS.ERR``.
+outside ``IDLE`` is ignored and sets ``STATUS.ERR``. A write to a counter is
+taken in every state and never sets ``STATUS.ERR``, as ``CLEAR_COUNTERS``.
 
 A pass runs as ``INIT``, ``RUN``, updates, ``FLUSH``, ``DRAIN``. A pass that is
 drained without ``CLEAR`` keeps its properties, so ``RUN`` can continue it
@@ -272,32 +278,32 @@ and ignore writes.
      - ``[31:0]`` value written by ``INIT`` and by ``DRAIN`` with CLEAR
    * - 0x020
      - ``ACCEPTED``
-     - RO
+     - RW
      - 0
      - In-window updates taken at the four ports
    * - 0x024
      - ``DROPPED``
-     - RO
+     - RW
      - 0
      - Out-of-window updates taken and discarded
    * - 0x028
      - ``MERGED``
-     - RO
+     - RW
      - 0
      - Updates merged into a cache entry (cache hits)
    * - 0x02C
      - ``RMW``
-     - RO
+     - RW
      - 0
      - Read-modify-writes written to the SRAMs
    * - 0x030
      - ``STALL``
-     - RO
+     - RW
      - 0
      - Cycles in which some crossbar head held an update that it could not send
    * - 0x034
      - ``DRAINED``
-     - RO
+     - RW
      - 0
      - Words taken at the drain port
 
@@ -305,20 +311,67 @@ and ignore writes.
 core clock domain. A core reset returns them to their reset values, and an
 APB reset leaves them alone.
 
-Counters are 32 bits and wrap. They count each event two to three cycles
-after it happens, so ``CLEAR_COUNTERS`` also discards the events of the last
-three cycles that have not reached the counters yet. Writes to read-only registers are ignored and
-complete without error. An access to any other address completes with
+Writes to read-only registers are ignored and complete without error. An access to any other address completes with
 ``PSLVERR`` and read data 0, and does not set ``STATUS.ERR``. Every access
 that ends with ``PSLVERR`` returns read data 0, and the read data of a write
 is not specified. Every update that is taken in the window either
 merges into a cache entry or reaches the SRAMs in exactly one read-modify-write,
-so after a flush ``ACCEPTED = MERGED + RMW`` when the counters were last
-cleared in ``IDLE``.
+so after a flush ``ACCEPTED = MERGED + RMW`` holds under the conditions
+given in Counters.
 
 Every access takes a handshake with the core clock domain, so ``PREADY`` is
 low for a few ``pclk`` cycles before it completes. Reads of counters return a
 value sampled in the core domain during the access.
+
+Counters
+--------
+
+The six counters are 32 bits. A counter's step in one cycle is the number of
+its events that reach it in that cycle, up to 4 for ``ACCEPTED`` and
+``DROPPED`` (one for each port), up to 8 for ``MERGED`` and ``RMW`` (one for
+each bank), and up to 1 for ``STALL`` and ``DRAINED``. An event reaches its
+counter a few cycles after it happens and is added three edges later, so the
+count seen in a read lags the ports by a few cycles. A core reset,
+``CLEAR_COUNTERS`` and a write of the counter's register set it, and nothing
+else does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A step carries the counter past the top (value + step > 0xFFFFFFFF)
+     - The counter reads 0xFFFFFFFF, whatever the step, and stays there until
+       it is set. The events beyond the top are lost
+   * - A write of W that the core serves in cycle s
+     - The counter reads W from cycle s+1. Events that reached it by cycle s
+       are lost, either counted before the write or discarded on their way,
+       and events that reach it from cycle s+1 on are added to W. The write
+       sets that counter alone, in every state
+   * - ``CLEAR_COUNTERS``, whose ``CMD`` write the core serves in cycle s
+     - As a write of 0 to all six counters served in cycle s+1, whatever
+       their values, 0xFFFFFFFF included
+   * - A write and ``CLEAR_COUNTERS`` in one cycle
+     - Cannot happen, because the core serves one access at a time and the
+       bridge's handshake takes many cycles. Were they to meet, the clear
+       would win and the counter would read 0
+
+Seen at the ports, an update or a drain word that is taken before a write's
+access begins is lost from ``ACCEPTED``, ``DROPPED`` or ``DRAINED``, one that
+is taken after ``apb_pready`` rises is added to W, and one that is taken in
+between may be either. Cache hits, read-modify-writes and stall cycles happen
+inside the engine, so ``MERGED``, ``RMW`` and ``STALL`` give exact counts
+after a write only when no update is in flight.
+
+``ACCEPTED = MERGED + RMW`` holds after a flush ends when the three were
+last set to 0 together, by ``CLEAR_COUNTERS`` in ``IDLE`` or by a core reset,
+none of them has been written since, and none has reached the top. After
+writes of a, m and r to the three in ``IDLE``, ``ACCEPTED - a = (MERGED - m)
++ (RMW - r)`` holds instead, as long as none reaches the top. At the peak
+rate of 4.5 x 10^9 updates a second a cleared ``ACCEPTED`` reaches the top
+in 0.95 s, and ``STALL`` in 3.8 s. A counter that reads 0xFFFFFFFF has
+counted at least 2^32 - 1 events since it was last set, or was written with
+that value.
 
 Update ingress
 --------------
@@ -442,8 +495,8 @@ Where requests meet
      - Applied before the flush ends
    * - An out-of-window ID
      - Taken, counted in ``DROPPED``, not applied
-   * - A counter event and ``CLEAR_COUNTERS`` in one cycle
-     - The counter reads 0 afterwards
+   * - A counter event and ``CLEAR_COUNTERS`` or a write of that counter
+     - As in Counters above
    * - A command or configuration write in a state that does not accept it
      - Ignored, ``STATUS.ERR`` set
    * - APB access during either reset

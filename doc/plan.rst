@@ -821,3 +821,92 @@ vue        179.496 x 664.2 um         two banks and the 30 um spine wide, the so
                                       strip, four rows with 6 um channels and the
                                       north strip tall
 =========  =========================  ==============================================
+
+Release 1.3 ECO
+---------------
+
+Release 1.3 makes the six status counters saturate at 0xFFFFFFFF and lets a
+write set them (the interface, section Counters). It is made as an ECO on
+release 1.2's routed top, so that release 1.2's RTL, bench, constraints and
+flow stay as they are and still rebuild its databases. The RTL and bench
+change is the patch ``eco/counters/counters.patch``, which make applies to a
+copy under ``build/eco/counters/src``. The bank is untouched.
+
+In the patched RTL each counter's next value is ``min(value + step,
+2^32 - 1)``, and a write loads the APB write data. A write empties the two
+pipeline registers in front of the value (``events_seen`` and ``step``), as
+reset and a clear already do in release 1.2, whose pipeline D nets are 0
+under either. The register core decodes the write under its synchronized
+request, in the cycle that serves the access, as it does for ``CTRL``,
+``WINDOW`` and ``INIT_VALUE``, so the held write data enters the core only
+under that request and the crossing keeps its scheme and its constraint. No
+register is added.
+
+The routed top has no net for the carry out of a counter's adder, so the ECO
+keeps the adder and finds the carry from the top bit. A step is at most 8, so
+the sum wraps exactly when bit 31 falls from 1 to 0, and the ECO sets the
+counter to all ones when the register's bit 31 is 1 and the adder's bit 31 is
+0. Each register input then takes one AO221 cell, in which ``old`` is the net
+that drove the register's D pin in release 1.2 (0 under reset or clear, else
+the sum):
+
+==================  ========================================================
+Signal              Logic
+==================  ========================================================
+``idle_n``          ``not (reset or clear)``
+``load``            serve, write, counter's address, ``idle_n``
+``top``             ``idle_n and not load and value[31] and not old[31]``
+``value[i]`` D      ``(load and data[i]) or (not load and old[i]) or top``
+Pipeline D          ``old and not load``
+==================  ========================================================
+
+The registers have only inverted outputs, so the ECO takes the write data,
+the address and the handshake registers' outputs through inverters and
+gates that suit that polarity. By hand count it adds 192 AO221 cells, 42
+AND2 cells for the pipeline registers, 32 inverters for the write data, four
+cells for each counter and about ten for the decode, about 300 cells before
+buffering, against 477 cells (46.4 um2) that synthesis of the patched copy
+adds to release 1.2's netlist (``eco-counters-size``). The target is at most
+twice the synthesized difference, 954 cells.
+
+The counters and the register core lie at the south edge of the spine
+(x = 65 to 90 um, y = 3 to 35 um), next to the APB registers (x = 58 to 64
+um), where fill covers half of the sites. Their D inputs have at least 292
+ps of setup slack at SS in release 1.2, so the added cell and the decode fit
+the period, and the pipeline registers keep 89 ps before the extra AND2.
+
+The ECO stage (``eco/counters/eco.tcl``, ``make eco-counters``) runs these
+steps on release 1.2's routed top, the timing ECO's ``6_final.odb``, and
+saves a database after each:
+
+1. Read the database and its extraction, and record its MD5.
+2. Find the counter, pipeline, register-core and APB registers by name, and
+   take the nets that drive their pins.
+3. Note every filler by name, master and place, and take the fill out. Add
+   the cells above, each at the register that it feeds or at the middle of
+   its loads.
+4. Legalize with every start cell locked, so that only the new cells move.
+5. Repair slew, capacitance and fanout, then setup and hold, on the new and
+   changed nets alone, with every start cell and unchanged net held, and
+   legalize the repair's cells the same way.
+6. Remove the wires of the nets whose pins changed, and route them by an
+   incremental global route and a detailed route.
+7. Put back each start filler that no new cell covers, under its own name
+   and in its own place, and fill the gaps that are left.
+8. Extract, and report setup, hold, slew and the cells and nets changed.
+
+The ECO does not repair timing after the route. The counters' D inputs keep
+about 290 ps of setup at SS and the pipeline registers 89 ps, and the new
+cells add delay to every hold path that they join. Paths from the write
+data are bounded by the bridge's maximum delay and have no hold check, as in
+release 1.2. The sign-off of the routed database judges the result.
+
+The sign-off configuration ``signoff/vue_counters.toml`` includes the top's
+locked limits unchanged and judges the ECO's database with the patched copy
+as its design and the patched synthesis as ``files.synth``. Its ``[frozen]``
+table starts from release 1.2's routed top and keeps ports, pins, pin order,
+outline, clock tree and placement. The change removes only fillers, the
+ones on the sites of its new cells, and they stand under ``except`` with
+that reason. Its goals hold the cells added to 954, the start cells moved to
+0 and the workload power to 1% over release 1.2's 158.3 mW. ``equiv`` compares the ECO's netlist with the
+patched synthesis, and ``rtl`` with the patched RTL.

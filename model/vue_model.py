@@ -109,6 +109,7 @@ class Engine:
         self.window = 0
         self.init_value = 0
         self.counters = {name: 0 for name in COUNTER_ADDRESSES.values()}
+        self.unknown_counters = set()
         self.next_word = 0
         self.balance_known = True
 
@@ -141,7 +142,7 @@ class Engine:
             return self.init_value, False
         if address in COUNTER_ADDRESSES:
             name = COUNTER_ADDRESSES[address]
-            if name in TIMING_COUNTERS:
+            if name in TIMING_COUNTERS or name in self.unknown_counters:
                 return None, False
             return self.counters[name], False
         return 0, True
@@ -170,9 +171,25 @@ class Engine:
             if data & STATUS_ERR:
                 self.err = False
             return False
-        if address == ID_ADDRESS or address in COUNTER_ADDRESSES:
+        if address in COUNTER_ADDRESSES:
+            self.preset(COUNTER_ADDRESSES[address], data)
+            return False
+        if address == ID_ADDRESS:
             return False
         return True
+
+    def preset(self, name, data):
+        # A write is taken in every state. It discards the counter's events of
+        # the last three cycles, so while its events can be in flight the
+        # model no longer knows the count.
+        self.counters[name] = data
+        in_flight = {"accepted": (RUN, FLUSH), "dropped": (RUN, FLUSH), "drained": (DRAIN,)}
+        if self.state in in_flight.get(name, ()):
+            self.unknown_counters.add(name)
+        else:
+            self.unknown_counters.discard(name)
+        if name in ("accepted", "merged", "rmw"):
+            self.balance_known = False
 
     # Commands
     def command(self, bits):
@@ -184,6 +201,7 @@ class Engine:
         if bits == CMD_CLEAR_COUNTERS:
             for name in self.counters:
                 self.counters[name] = 0
+            self.unknown_counters = set()
             # A clear with updates in flight breaks ACCEPTED = MERGED + RMW
             # until the next clear in a state without updates in flight.
             self.balance_known = self.state not in (RUN, FLUSH)
@@ -223,11 +241,14 @@ class Engine:
             self.properties[offset] = reduce(self.ctrl & 1, old, value)
 
     def count(self, name):
-        self.counters[name] = (self.counters[name] + 1) & MASK32
+        # Counters stop at the top
+        self.counters[name] = min(self.counters[name] + 1, MASK32)
+        if name == "accepted" and self.counters[name] == MASK32:
+            self.balance_known = False
 
     def expected_merged_plus_rmw(self):
         """MERGED + RMW (mod 2^32) once flushed, or None if not predicted."""
-        if self.state in (RUN, FLUSH) or not self.balance_known:
+        if self.state in (RUN, FLUSH) or not self.balance_known or "accepted" in self.unknown_counters:
             return None
         return self.counters["accepted"]
 
@@ -397,6 +418,33 @@ def check_register_rules():
             else:
                 wanted = state | STATUS_ERR
             expect("command 0x%02x in %s" % (bits, STATE_NAMES[state]), trial.read(STATUS_ADDRESS), (wanted, False))
+
+    # Counters stop at the top, and a write sets them in every state
+    engine.write(STATUS_ADDRESS, STATUS_ERR)
+    engine.write(WINDOW_ADDRESS, 0)
+    engine.write(CMD_ADDRESS, CMD_CLEAR_COUNTERS)
+    engine.write(0x020, 0xFFFFFFFE)
+    expect("ACCEPTED after a write", engine.read(0x020), (0xFFFFFFFE, False))
+    engine.write(CMD_ADDRESS, CMD_RUN)
+    for identifier in (1, 2, 3):
+        engine.take(identifier)
+    expect("ACCEPTED at the top", engine.read(0x020), (MASK32, False))
+    expect("balance after saturation", engine.expected_merged_plus_rmw(), None)
+    engine.write(0x024, 7)
+    expect("DROPPED written in RUN", (engine.read(0x024), status()), ((None, False), (RUN, False)))
+    engine.write(CMD_ADDRESS, CMD_FLUSH)
+    engine.finish()
+    engine.write(0x020, 5)
+    engine.write(0x024, 9)
+    expect("counters written in IDLE", (engine.read(0x020), engine.read(0x024)), ((5, False), (9, False)))
+    engine.write(CMD_ADDRESS, CMD_RUN)
+    engine.take(4)
+    engine.take(1 << 14)
+    expect("counting after a write", (engine.read(0x020), engine.read(0x024)), ((6, False), (10, False)))
+    engine.write(CMD_ADDRESS, CMD_FLUSH)
+    engine.finish()
+    engine.write(CMD_ADDRESS, CMD_CLEAR_COUNTERS)
+    expect("clear after a write", (engine.read(0x020), engine.expected_merged_plus_rmw()), ((0, False), 0))
 
     engine.assert_reset()
     expect("access in core reset", status(), (0, True))

@@ -7,8 +7,8 @@ cd "$(dirname "$0")/.."
 # writes its output to build/ci/STEP.log and its verdict and time to
 # build/ci/STEP.result. A step that has no result at the end did not run, and
 # counts as failed.
-steps=(bank-function top-function bank-floorplan bank-place ci-bank bank-views top-synth top-early
-  rtl-checks model-self-test)
+steps=(bank-function top-function eco-copy eco-function bank-floorplan bank-place ci-bank bank-views top-synth
+  top-early eco-synth rtl-checks model-self-test)
 mkdir -p build/ci
 for name in "${steps[@]}"; do
   rm -f "build/ci/$name.log" "build/ci/$name.result"
@@ -50,6 +50,15 @@ step bank-function signoff_step run signoff/vue_bank.toml -j 2 \
 step top-function signoff_step run signoff/vue.toml -j 3 \
   --only lock,design,bench,coverage,mutants --out build/ci/vue-function &
 
+# Function of the counters ECO (release 1.3), on the patched copy of the RTL
+# and bench
+(
+  step eco-copy make eco-counters-copy
+  passed eco-copy &&
+    step eco-function signoff_step run signoff/vue_counters.toml -j 3 \
+      --only lock,design,bench,coverage,mutants --out build/ci/vue_counters-function
+) &
+
 # Bank flow and the top's synthesis
 # Two make runs that check the bank's stage hashes at the same time clash on
 # the hash files and can redo a stage. So the floorplan is built first, and
@@ -75,6 +84,10 @@ step top-function signoff_step run signoff/vue.toml -j 3 \
   passed top-synth &&
     step top-early signoff_step run signoff/vue.toml -j 2 --early build/vue/results/asap7/vue/base/1_2_yosys.v \
       -D bank_views=build/vue_bank/views_floorplan --out build/ci/vue-early
+
+  # The patched copy's synthesis by the same script, and the cells it adds
+  passed top-synth &&
+    step eco-synth make eco-counters-size TOP_BANK_VIEWS=build/vue_bank/views_floorplan NUM_CORES=1
   wait
 ) &
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# One RTL check in Icarus, on rtl/ or on a copy with fault patches applied
+# One RTL check in Icarus, on rtl/ (or RTL_CHECK_RTL) or on a copy with fault patches applied
 set -u
 cd "$(dirname "$0")/.."
 
@@ -33,15 +33,18 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 
-# Sources, patched in a copy when fault patches are given
-rtl=rtl
+# Sources, patched in a copy when fault patches are given. RTL_CHECK_RTL
+# names another RTL folder, such as an ECO's patched copy.
+source_rtl=${RTL_CHECK_RTL:-rtl}
+[ -f "$source_rtl/vue_pkg.sv" ] || broken "$source_rtl/vue_pkg.sv not found"
+rtl=$source_rtl
 if [ ${#patches[@]} -gt 0 ]; then
   rtl=$work/rtl
-  cp -r rtl "$rtl"
+  cp -r "$source_rtl" "$rtl"
   for fault in "${patches[@]}"; do
     [ -f "$fault" ] || broken "$fault not found"
     patch --quiet --forward --no-backup-if-mismatch -p1 -d "$work" < "$fault" > "$work/patch.log" 2>&1 \
-      || { cat "$work/patch.log"; broken "$fault does not apply to rtl/"; }
+      || { cat "$work/patch.log"; broken "$fault does not apply to $source_rtl"; }
   done
 fi
 sources=("$rtl/vue_pkg.sv")

@@ -353,8 +353,10 @@ current design, or says that it has not been run yet.
        so every start filler would count as removed and the new ones as added,
        while the plan said that no cell is removed.
      - The ECO notes each filler, puts back every one that no new cell covers
-       under its own name and place, and fills only the gaps that are left. The
-       fillers under the new cells stand under ``except`` with that reason.
+       under its own name and place, and fills only the gaps that are left.
+       The ``frozen`` check does not count fillers as cells (a trial on the
+       ECO's database with every filler taken out gave 0 cells removed), so
+       no ``except`` entry is needed.
      - Sign-off ``frozen`` on the ECO's database
      - STATUS_E3
    * - E4

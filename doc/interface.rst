@@ -347,7 +347,8 @@ else does.
      - The counter reads W from cycle s+1. Events that reached it by cycle s
        are lost, either counted before the write or discarded on their way,
        and events that reach it from cycle s+1 on are added to W. The write
-       sets that counter alone, in every state
+       sets that counter alone, in every state, and the other counters and
+       their events go on as before
    * - ``CLEAR_COUNTERS``, whose ``CMD`` write the core serves in cycle s
      - As a write of 0 to all six counters served in cycle s+1, whatever
        their values, 0xFFFFFFFF included

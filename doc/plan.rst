@@ -773,6 +773,12 @@ APB reset     ``presetn`` alone in mid-access, with the   The core runs on, the 
               core under traffic                          whole or not at all, the next access
 Cache oldest  A full cache of hot vertices, a hit on the  The merged value leaves with the victim
               oldest entry just before a miss
+Counters      Release 1.3 only. Each counter written      Reads 0xFFFFFFFF and stays there, counts
+              just below the top and driven across it,    on exactly from a low written value, a
+              with steps of four, and eight-bank steps    write sets one counter alone in every
+              for ``MERGED`` and ``RMW``, then written    state without ``STATUS.ERR``, bounds on
+              low. Writes and ``CLEAR_COUNTERS`` under    writes and clears under traffic, the
+              random traffic                              balance after writes of a, m and r
 ============  ==========================================  ========================================
 
 The testbench runs on the RTL and on the netlists, with coverage and mutants
@@ -905,8 +911,8 @@ The sign-off configuration ``signoff/vue_counters.toml`` includes the top's
 locked limits unchanged and judges the ECO's database with the patched copy
 as its design and the patched synthesis as ``files.synth``. Its ``[frozen]``
 table starts from release 1.2's routed top and keeps ports, pins, pin order,
-outline, clock tree and placement. The change removes only fillers, the
-ones on the sites of its new cells, and they stand under ``except`` with
-that reason. Its goals hold the cells added to 954, the start cells moved to
+outline, clock tree and placement. The change removes no cell, and the
+check does not count fillers as cells, so nothing stands under ``except``.
+Its goals hold the cells added to 954, the start cells moved and removed to
 0 and the workload power to 1% over release 1.2's 158.3 mW. ``equiv`` compares the ECO's netlist with the
 patched synthesis, and ``rtl`` with the patched RTL.

@@ -10,12 +10,15 @@ HANDOFF_THREADS ?= 4
 # Sources
 # The hand-off reads what the flow, the sign-off and flat timing have left,
 # and builds none of it. Each folder can be set to another for a trial.
+# Release 1.3 hands over the top of the counters ECO (eco/counters) beside
+# the bank; release 1.2's top is build/vue/results/asap7/vue/eco, with the
+# sign-off build/signoff/vue and flat timing build/flat.
 HANDOFF_BANK_RESULTS ?= $(HANDOFF_ROOT)/build/vue_bank/results/asap7/vue_bank/base
-HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/vue/results/asap7/vue/eco
+HANDOFF_TOP_RESULTS ?= $(HANDOFF_ROOT)/build/vue/results/asap7/vue/counters
 HANDOFF_BANK_VIEWS ?= $(HANDOFF_ROOT)/build/vue_bank/views
 HANDOFF_BANK_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/vue_bank
-HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/vue
-HANDOFF_FLAT ?= $(HANDOFF_ROOT)/build/flat
+HANDOFF_TOP_SIGNOFF ?= $(HANDOFF_ROOT)/build/signoff/vue_counters
+HANDOFF_FLAT ?= $(HANDOFF_ROOT)/build/flat-counters
 HANDOFF_RECORD = $(HANDOFF_ROOT)/runs/bank-constraints-rev2.rst
 
 # Parasitics of each corner. The kit has one set of RC rules, so the sign-off
@@ -55,16 +58,16 @@ handoff:
 	@status=0; \
 	$(foreach file,6_final.odb 6_final.gds 6_final.v, \
 	  $(call handoff_need,$(HANDOFF_BANK_RESULTS)/$(file),made by make bank-final) \
-	  $(call handoff_need,$(HANDOFF_TOP_RESULTS)/$(file),made by make top-final top-eco)) \
+	  $(call handoff_need,$(HANDOFF_TOP_RESULTS)/$(file),made by make eco-counters)) \
 	$(foreach file,views.sha256 vue_bank.lef vue_bank_slow.lib vue_bank_fast.lib, \
 	  $(call handoff_need,$(HANDOFF_BANK_VIEWS)/$(file),made by make bank-views)) \
 	$(foreach signoff,$(HANDOFF_BANK_SIGNOFF) $(HANDOFF_TOP_SIGNOFF), \
 	  $(call handoff_need,$(signoff)/report.json,the sign-off run must come first)) \
 	$(foreach corner,SS FF, \
 	  $(call handoff_need,$(call handoff_spef,$(HANDOFF_BANK_SIGNOFF),$(HANDOFF_BANK_RESULTS),$(corner)),made by make bank-final) \
-	  $(call handoff_need,$(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RESULTS),$(corner)),made by make top-eco)) \
+	  $(call handoff_need,$(call handoff_spef,$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_RESULTS),$(corner)),made by make eco-counters)) \
 	$(foreach corner,SS FF,$(foreach file,flat_timing.rpt port_paths.rpt worst.rpt, \
-	  $(call handoff_need,$(HANDOFF_FLAT)/$(corner)/$(file),made by make flat-timing))) \
+	  $(call handoff_need,$(HANDOFF_FLAT)/$(corner)/$(file),made by make flat-timing or eco-counters-checks))) \
 	exit $$status
 
 # Each view belongs to the database handed over. The bank's views record the

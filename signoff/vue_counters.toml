@@ -21,13 +21,12 @@ gds = "build/vue/results/asap7/vue/$top/6_final.gds"
 
 # Release 1.2's routed top, the timing ECO's database, is where the change
 # starts. It keeps its ports, pins, outline, clock tree and the place of every
-# cell. The change adds cells and rewires nets, and removes only the fillers
-# on the sites that its new cells take.
+# cell. The change adds cells and rewires nets and removes none. Fillers are
+# not cells to this check: the ECO replaces those on the sites of its new
+# cells and puts every other one back under its name and in its place.
 [frozen]
 start = "build/vue/results/asap7/vue/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["FILLER*"]
-reason = "fillers on the sites of the new cells make way for them; every other start filler is put back under its name and in its place"
 
 # Targets of the ECO
 [[goal]]
@@ -36,6 +35,10 @@ max = 954
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
 max = 0
 
 [[goal]]

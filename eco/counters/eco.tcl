@@ -301,8 +301,19 @@ eco_log "Logic: $logic_cells cells ($value_cells AO221 at value registers, $pipe
 eco_save 1_logic
 
 # Legalize the new cells alone
+# The new cells get two sites of room on each side. Set abutting beside the
+# counter registers, in the trial without it, their pins and the start wires
+# over them left 120 shorts and spacing markers on M2 and M3 that ten passes
+# of the detailed route did not clear.
 proc eco_legalize {} {
   global block start_masters
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $start_masters [$inst getName]]} {
+      lappend padded [string map {\\ {}} [$inst getName]]
+    }
+  }
+  set_placement_padding -instances [get_cells $padded] -left 2 -right 2
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -459,6 +470,29 @@ if {!([info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_R
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_counters_antennas.rpt
+
+# Nets left without wires
+# A changed net whose two pins lie in one global-route cell can come out of
+# the incremental global route without guides, and the detailed route then
+# leaves it open. Each is touched so that the next incremental global route
+# gives it guides, and the route runs again.
+for {set attempt 1} {$attempt <= 2 && ![design_is_routed]} {incr attempt} {
+  set lost {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend lost $net
+    }
+  }
+  utl::warn FLW 978 "Counters ECO: [llength $lost] nets left without wires are routed again."
+  global_route -start_incremental
+  foreach net $lost {
+    set term [lindex [$net getITerms] 0]
+    $term disconnect
+    $term connect $net
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
 
 if {![design_is_routed]} {
   set unrouted {}

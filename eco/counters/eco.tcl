@@ -461,6 +461,77 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
+# Start nets in the way, and nets left without wires
+# The routed start nets keep no guides, so the detailed route cannot move
+# them, and a new wire that finds no room stays as a short or a spacing
+# marker against one of them. A changed net whose two pins lie in one
+# global-route cell can also come out of the incremental global route
+# without guides and stay open. Every net named in a marker and every open
+# net is routed again with guides of its own, and the route runs again with
+# fewer passes, since only those nets are left to route. The unchanged start
+# nets among them are counted apart in the summary.
+proc eco_marker_nets {report} {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if {[regexp {srcs:(.*)} $line -> sources]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+        lappend nets $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+set moved_start_nets {}
+set retry_args [lreplace $route_args [expr {[lsearch -exact $route_args -droute_end_iter] + 1}] \
+  [expr {[lsearch -exact $route_args -droute_end_iter] + 1}] 4]
+for {set attempt 1} {$attempt <= 2} {incr attempt} {
+  set markers [open $route_report]
+  set count [regexp -all {violation type:} [read $markers]]
+  close $markers
+  set again {}
+  foreach name [eco_marker_nets $route_report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial] || ![llength [$net getITerms]]} continue
+    dict set again $name $net
+  }
+  set open_nets 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set again [$net getName] $net
+      incr open_nets
+    }
+  }
+  if {![dict size $again]} break
+  set start_again 0
+  foreach name [dict keys $again] {
+    if {[lsearch -exact $rerouted $name] < 0} {
+      lappend moved_start_nets $name
+      lappend rerouted $name
+      incr start_again
+    }
+  }
+  utl::warn FLW 979 "Counters ECO: $count markers and $open_nets open nets after the detailed route; [dict size $again] nets, $start_again of them unchanged start nets, are routed again."
+  global_route -start_incremental
+  dict for {name net} $again {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set term [lindex [$net getITerms] 0]
+    $term disconnect
+    $term connect $net
+  }
+  global_route -end_incremental
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+    }
+  }
+  detailed_route {*}$retry_args
+}
+set moved_start_nets [lsort -unique $moved_start_nets]
+
 # Antennas, as in the route stage
 if {!([info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT))
     && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
@@ -470,29 +541,6 @@ if {!([info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_R
   }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/6_counters_antennas.rpt
-
-# Nets left without wires
-# A changed net whose two pins lie in one global-route cell can come out of
-# the incremental global route without guides, and the detailed route then
-# leaves it open. Each is touched so that the next incremental global route
-# gives it guides, and the route runs again.
-for {set attempt 1} {$attempt <= 2 && ![design_is_routed]} {incr attempt} {
-  set lost {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend lost $net
-    }
-  }
-  utl::warn FLW 978 "Counters ECO: [llength $lost] nets left without wires are routed again."
-  global_route -start_incremental
-  foreach net $lost {
-    set term [lindex [$net getITerms] 0]
-    $term disconnect
-    $term connect $net
-  }
-  global_route -end_incremental
-  detailed_route {*}$route_args
-}
 
 if {![design_is_routed]} {
   set unrouted {}
@@ -631,7 +679,7 @@ puts $summary [format "%-32s %-40s %s" "Worst setup, worst hold (ps)" \
 puts $summary ""
 puts $summary "Cells added: [llength $new_cells] ([dict get $kinds logic] logic, [expr {[dict exists $kinds buffers] ? [dict get $kinds buffers] : 0}] buffers and delay cells); start cells resized: [llength $resized]"
 puts $summary "Fill: $fill_restored start fillers back in place, $fill_removed under new cells left out, $fill_added new fillers in the gaps"
-puts $summary "Nets routed again: [llength $rerouted]"
+puts $summary "Nets routed again: [llength $rerouted], of which [llength $moved_start_nets] unchanged start nets in the way of new wires: $moved_start_nets"
 puts $summary "Run time: [expr {([clock seconds] - $eco_start) / 60}] min"
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/6_counters_summary.rpt]

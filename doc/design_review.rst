@@ -335,7 +335,8 @@ current design, or says that it has not been run yet.
        ``DRAINED``, and says that ``MERGED``, ``RMW`` and ``STALL`` are exact
        after a write only with no update in flight.
      - Run ``counters`` (a write under traffic)
-     - STATUS_E1
+     - pass on the RTL: run ``counters`` checks writes under traffic within the
+       bounds (netlists not run)
    * - E2
      - medium
      - "The last three cycles" counted from the cycle after the write would
@@ -346,19 +347,20 @@ current design, or says that it has not been run yet.
        its ``CMD`` write. At the ports: updates before the access begins are
        lost, those after ``apb_pready`` rises are added.
      - Run ``counters``
-     - STATUS_E2
+     - pass on the RTL: run ``counters`` (netlists not run)
    * - E3
      - high
      - Step 3 took out all fill and step 6 put new fill back under new names,
        so every start filler would count as removed and the new ones as added,
        while the plan said that no cell is removed.
-     - The ECO notes each filler, puts back every one that no new cell covers
-       under its own name and place, and fills only the gaps that are left.
-       The ``frozen`` check does not count fillers as cells (a trial on the
+     - The ``frozen`` check does not count fillers as cells (a trial on the
        ECO's database with every filler taken out gave 0 cells removed), so
-       no ``except`` entry is needed.
+       the ECO fills the core again after its route and no ``except`` entry
+       is needed. Putting each start filler back by name failed, since the
+       filler placement then filled over them (DPL-0033, trial 7).
      - Sign-off ``frozen`` on the ECO's database
-     - STATUS_E3
+     - pass in part: ``frozen`` on the repaired database gave 0 cells removed
+       (eco-counters-trials); not run on a routed ECO
    * - E4
      - medium
      - The ECO's sign-off configuration had none of its own targets, so nothing
@@ -366,7 +368,7 @@ current design, or says that it has not been run yet.
      - Goals on ``cells_added`` (954), ``cells_moved`` (0) and ``power_mw`` (1%
        over release 1.2).
      - Sign-off ``goals``
-     - STATUS_E4
+     - not run: the ECO's goals wait for its first full sign-off
    * - E5
      - low
      - The repair's buffers were never legalized, and nothing repaired timing
@@ -375,7 +377,7 @@ current design, or says that it has not been run yet.
        says why no repair follows the route (290 ps of setup at the counters,
        added delay on every hold path, the bridge's bound on the write data).
      - Sign-off ``placement`` and ``slack``
-     - STATUS_E5
+     - not run: the ECO has no clean route yet (eco-counters-trials)
    * - E6
      - medium
      - No run of the verification plan covered counter writes, saturation, or a
@@ -386,7 +388,8 @@ current design, or says that it has not been run yet.
        ``CLEAR_COUNTERS`` under traffic. The model takes counter writes and
        stops at the top.
      - Run ``counters``, model self-test
-     - STATUS_E6
+     - pass on the RTL: run ``counters`` and the model self-test (netlists not
+       run)
    * - E7
      - low
      - "Pipeline D = old and not load" empties the pipeline under a clear only
@@ -394,7 +397,7 @@ current design, or says that it has not been run yet.
      - The plan states that they are, as the release 1.2 RTL clears both
        pipeline registers under reset and clear.
      - Sign-off ``equiv`` against the patched synthesis
-     - STATUS_E7
+     - not run: ``equiv`` waits for a routed ECO
    * - E8
      - low
      - A counter write "without PSLVERR" contradicted the rule that every

@@ -11,7 +11,12 @@ why the engine is built this way in "Polypody-VUE design plan".
 
 Both levels are signed off by one ``make signoff`` from a clean checkout
 (``signoff-release-1.2``, release 1.2), and the hand-off views come from that run's
-databases. What is still open is listed at the end. Figures named by a run come from the record
+databases. Release 1.3 changes only the status counters (see the interface,
+section Counters), as an ECO on release 1.2's routed top: its outline, pins,
+clock tree and every placed cell are those of release 1.2, and ``make
+handoff`` takes the ECO's top (flow variant ``counters``) beside the same
+bank. Release 1.3 has not yet had its release run, so the figures below are
+release 1.2's. What is still open is listed at the end. Figures named by a run come from the record
 of that name under ``runs/``.
 
 Outline and pins

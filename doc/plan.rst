@@ -852,9 +852,9 @@ The routed top has no net for the carry out of a counter's adder, so the ECO
 keeps the adder and finds the carry from the top bit. A step is at most 8, so
 the sum wraps exactly when bit 31 falls from 1 to 0, and the ECO sets the
 counter to all ones when the register's bit 31 is 1 and the adder's bit 31 is
-0. Each register input then takes one AO221 cell, in which ``old`` is the net
-that drove the register's D pin in release 1.2 (0 under reset or clear, else
-the sum):
+0. Each register input then takes two AO21 cells, in which ``old`` is the
+net that drove the register's D pin in release 1.2 (0 under reset or clear,
+else the sum):
 
 ==================  ========================================================
 Signal              Logic
@@ -862,18 +862,22 @@ Signal              Logic
 ``idle_n``          ``not (reset or clear)``
 ``load``            serve, write, counter's address, ``idle_n``
 ``top``             ``idle_n and not load and value[31] and not old[31]``
-``value[i]`` D      ``(load and data[i]) or (not load and old[i]) or top``
+``kept[i]``         ``(not load and old[i]) or top``
+``value[i]`` D      ``(load and data[i]) or kept[i]``
 Pipeline D          ``old and not load``
 ==================  ========================================================
 
 The registers have only inverted outputs, so the ECO takes the write data,
 the address and the handshake registers' outputs through inverters and
-gates that suit that polarity. By hand count it adds 192 AO221 cells, 42
+gates that suit that polarity. By hand count it adds 384 AO21 cells, 42
 AND2 cells for the pipeline registers, 32 inverters for the write data, four
-cells for each counter and about ten for the decode, about 300 cells before
+cells for each counter and about ten for the decode, about 490 cells before
 buffering, against 477 cells (46.4 um2) that synthesis of the patched copy
 adds to release 1.2's netlist (``eco-counters-size``). The target is at most
-twice the synthesized difference, 954 cells.
+twice the synthesized difference, 954 cells. One AO221 a bit would do with
+192 cells, but its five input pins found too few access points under the
+start's M2 wires, and the detailed route could not clear the markers on
+them (``eco-counters-trials``).
 
 The counters and the register core lie at the south edge of the spine
 (x = 65 to 90 um, y = 3 to 35 um), next to the APB registers (x = 58 to 64
@@ -888,17 +892,17 @@ saves a database after each:
 1. Read the database and its extraction, and record its MD5.
 2. Find the counter, pipeline, register-core and APB registers by name, and
    take the nets that drive their pins.
-3. Note every filler by name, master and place, and take the fill out. Add
-   the cells above, each at the register that it feeds or at the middle of
-   its loads.
+3. Take the fill out, and add the cells above, each at the register that
+   it feeds or at the middle of its loads.
 4. Legalize with every start cell locked, so that only the new cells move.
 5. Repair slew, capacitance and fanout, then setup and hold, on the new and
    changed nets alone, with every start cell and unchanged net held, and
    legalize the repair's cells the same way.
 6. Remove the wires of the nets whose pins changed, and route them by an
-   incremental global route and a detailed route.
-7. Put back each start filler that no new cell covers, under its own name
-   and in its own place, and fill the gaps that are left.
+   incremental global route and a detailed route. Then route again, with a
+   guide over its pins, each net that a marker names or that is left open,
+   start nets included, until no marker is left (at most three times).
+7. Fill the core again.
 8. Extract, and report setup, hold, slew and the cells and nets changed.
 
 The ECO does not repair timing after the route. The counters' D inputs keep

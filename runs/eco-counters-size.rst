@@ -26,5 +26,5 @@ bit, which is where most of the 321 logic cells go (62 ``AO221x1`` and 89
 
 The ECO's cell target follows from it: at most twice the synthesized
 difference, 954 cells, counted as logic, buffers and hold cells. The ECO's
-own hand count is about 300 logic cells before buffering (the plan, section
-Release 1.3 ECO).
+own hand count is about 490 logic cells before buffering, with two AO21
+cells at each value register (the plan, section Release 1.3 ECO).

@@ -489,3 +489,33 @@ or DRC figure. Each row names its record in this folder.
      - 0
      - every database byte-identical to the release run's; SPEF and GDS differ only in dates; 57 min
      - ``signoff-release-1.2.rst``
+   * - Counters ECO, trial 2 (one AO221 a bit)
+     - ``vue``
+     - ECO detailed route, stopped on open nets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 120
+     - 299 logic cells and 58 repair cells added; 27 open two-pin nets
+     - ``eco-counters-trials.rst``
+   * - Counters ECO, trial 6 (two AO21 a bit)
+     - ``vue``
+     - ECO detailed route, stopped after one retry
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 37
+     - 491 logic cells and 67 repair cells added; 22 open nets, 51 after the retry in the same session
+     - ``eco-counters-trials.rst``
+   * - Counters ECO, trial 7 (guides over the pins in the same session)
+     - ``vue``
+     - ECO detailed route and two retries, stopped at the fill (DPL-0033)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 43
+     - as trial 6; 29 unchanged start nets routed again; a fresh session on trial 6's route cleared every marker (scratch)
+     - ``eco-counters-trials.rst``

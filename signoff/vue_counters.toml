@@ -22,8 +22,7 @@ gds = "build/vue/results/asap7/vue/$top/6_final.gds"
 # Release 1.2's routed top, the timing ECO's database, is where the change
 # starts. It keeps its ports, pins, outline, clock tree and the place of every
 # cell. The change adds cells and rewires nets and removes none. Fillers are
-# not cells to this check: the ECO replaces those on the sites of its new
-# cells and puts every other one back under its name and in its place.
+# not cells to this check, and the ECO fills the core again after its route.
 [frozen]
 start = "build/vue/results/asap7/vue/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]

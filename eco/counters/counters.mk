@@ -78,7 +78,8 @@ eco-counters-size: eco-counters-synth top-synth
 # scripts (top-eco). That database's MD5 in the release 1.2 run is below;
 # eco-counters-start compares the rebuilt one with it.
 ECO_COUNTERS_START_MD5 = ddb573763278fb70cf434c91332ed92e
-ECO_COUNTERS_INPUTS = eco/counters/eco.tcl eco/counters/counters.mk flow/vue/shift_paths.tcl \
+ECO_COUNTERS_INPUTS = eco/counters/eco.tcl eco/counters/route_again.tcl eco/counters/finish.tcl \
+  eco/counters/figures.tcl eco/counters/counters.mk flow/vue/shift_paths.tcl \
   flow/vue/fastroute.tcl flow/vue/global_route.tcl $(abspath $(TOP_ECO_BANK_GDS))
 ECO_COUNTERS_ORFS = $(TOP_ORFS) FLOW_VARIANT=$(ECO_COUNTERS_VARIANT) \
   ADDITIONAL_GDS=$(abspath $(TOP_ECO_BANK_GDS)) COUNTERS_ECO_START=$(TOP_ECO_RESULTS) TOP_ROOT=$(TOP_ROOT)
@@ -95,6 +96,13 @@ eco-counters: top-eco eco-counters-synth
 	else \
 	  rm -f eco-counters.sha256 6_* && started=$$(date +%s) && \
 	  $(ECO_COUNTERS_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/counters/eco.tcl RUN_LOG_NAME_STEM=6_0_counters && \
+	  for round in 1 2 3; do \
+	    read markers open_nets < 6_counters_left.txt || exit 1; \
+	    [ "$$markers" -eq 0 ] && [ "$$open_nets" -eq 0 ] && break; \
+	    $(ECO_COUNTERS_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/counters/route_again.tcl \
+	      COUNTERS_ECO_ROUND=$$round RUN_LOG_NAME_STEM=6_0_counters_route_$$round || exit 1; \
+	  done && \
+	  $(ECO_COUNTERS_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/counters/finish.tcl RUN_LOG_NAME_STEM=6_0_counters_finish && \
 	  $(ECO_COUNTERS_ORFS) do-6_report do-gds && \
 	  cp 6_1_fill.sdc 6_final.sdc && \
 	  echo "eco-counters: $$(( ($$(date +%s) - started) / 60 )) min" | tee -a $(ECO_COUNTERS_REPORTS)/6_counters_summary.rpt && \
@@ -133,3 +141,10 @@ eco-counters-checks: eco-counters-copy eco-counters-start
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# Pictures of the ECO's top, with the new cells marked
+.PHONY: eco-counters-picture
+eco-counters-picture:
+	$(ECO_COUNTERS_ORFS) run RUN_SCRIPT=$(TOP_ROOT)/eco/counters/picture.tcl RUN_LOG_NAME_STEM=6_counters_picture
+	python3 $(TOP_ROOT)/eco/counters/picture.py $(ECO_COUNTERS_REPORTS)/6_counters_boxes.txt $(ECO_COUNTERS_REPORTS)/6_counters
+	@echo "Pictures $(ECO_COUNTERS_REPORTS)/6_counters.png $(ECO_COUNTERS_REPORTS)/6_counters_south.png"

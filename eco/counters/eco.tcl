@@ -138,49 +138,9 @@ set start_md5 [lindex [exec md5sum $start_dir/6_final.odb] 0]
 eco_log "Start: $start_dir/6_final.odb, md5 $start_md5"
 
 # Figures of the start
-proc eco_violations {file} {
-  set count 0
-  set worst {0 - -}
-  set report [open $file]
-  foreach line [split [read $report] \n] {
-    if {![regexp {^(\S+)\s.*\s(-?[0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin value slack]} continue
-    incr count
-    if {$slack < [lindex $worst 0]} { set worst [list $slack $pin $value] }
-  }
-  close $report
-  return [list $count {*}$worst]
-}
-
-proc eco_figures {stage} {
-  set figures {}
-  foreach {check scene options} {
-    slew slow {-max_slew}
-    capacitance slow {-max_capacitance}
-    hold fast {-min_delay -format end}
-    setup slow {-max_delay -format end}
-  } {
-    set file $::env(REPORTS_DIR)/6_counters_${stage}_$check.rpt
-    report_check_types {*}$options -violators -no_line_splits -scenes $scene > $file
-    dict set figures $check [eco_violations $file]
-  }
-  dict set figures setup_worst [format %.2f [worst_slack -max]]
-  dict set figures hold_worst [format %.2f [worst_slack -min]]
-  return $figures
-}
-
+source [file join [file dirname [info script]] figures.tcl]
 set before [eco_figures before]
 eco_log "Before: setup [dict get $before setup_worst] ps, hold [dict get $before hold_worst] ps (all corners)"
-
-# Fill, kept by name
-# The fill comes out for the edits and the route, and each start filler that
-# no new cell covers goes back afterwards under its own name and in its own
-# place, so that only the fill under the new cells is replaced.
-set start_fill {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    lappend start_fill [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-}
 
 # Global route records the changes from here on
 source $::env(FASTROUTE_TCL)
@@ -267,14 +227,19 @@ foreach counter $counters code {0 1 2 3 4 5} {
   eco_cell AND3x1_ASAP7_75t_R ${counter}_saturate [list A $counting B $keep C $wrapped] $saturate $registers
 
   # Value registers
+  # Two AO21 cells a bit rather than one AO221: in trials 2 to 5 every
+  # marker that the detailed route could not clear lay on an AO221, whose
+  # five input pins under the start's M2 wires left too few access points.
   foreach register $registers bit [lsort -integer [dict keys [dict get $value_registers $counter]]] {
     set old [eco_data_net $register]
+    set kept [eco_net ${counter}_kept_$bit]
     set next [eco_net ${counter}_value_$bit]
     [$register findITerm D] disconnect
-    eco_cell AO221x1_ASAP7_75t_R ${counter}_value_$bit [list A1 $load A2 [lindex $write_data $bit] \
-      B1 $keep B2 $old C $saturate] $next [list $register]
+    eco_cell AO21x1_ASAP7_75t_R ${counter}_kept_$bit [list A1 $keep A2 $old B $saturate] $kept [list $register]
+    eco_cell AO21x1_ASAP7_75t_R ${counter}_value_$bit [list A1 $load A2 [lindex $write_data $bit] B $kept] \
+      $next [list $register]
     [$register findITerm D] connect $next
-    incr value_cells
+    incr value_cells 2
   }
 
   # Pipeline registers empty on a write
@@ -297,7 +262,7 @@ foreach bit [lsort -integer [dict keys [dict get $found write_data]]] net $write
 }
 global_connect
 set logic_cells [llength $added]
-eco_log "Logic: $logic_cells cells ($value_cells AO221 at value registers, $pipeline_cells AND2 at pipeline registers, [expr {$logic_cells - $value_cells - $pipeline_cells}] for the decode, the write data and each counter's strobe and saturation)"
+eco_log "Logic: $logic_cells cells ($value_cells AO21 at value registers, $pipeline_cells AND2 at pipeline registers, [expr {$logic_cells - $value_cells - $pipeline_cells}] for the decode, the write data and each counter's strobe and saturation)"
 eco_save 1_logic
 
 # Legalize the new cells alone
@@ -461,232 +426,32 @@ for {set attempt 1} {1} {incr attempt} {
   }
 }
 
-# Start nets in the way, and nets left without wires
-# The routed start nets keep no guides, so the detailed route cannot move
-# them, and a new wire that finds no room stays as a short or a spacing
-# marker against one of them. A changed net whose two pins lie in one
-# global-route cell can also come out of the incremental global route
-# without guides and stay open. Every net named in a marker and every open
-# net is routed again with guides of its own, and the route runs again with
-# fewer passes, since only those nets are left to route. The unchanged start
-# nets among them are counted apart in the summary.
-proc eco_marker_nets {report} {
-  set nets {}
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {[regexp {srcs:(.*)} $line -> sources]} {
-      foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
-        lappend nets $name
-      }
-    }
-  }
-  close $file
-  return [lsort -unique $nets]
-}
-set moved_start_nets {}
-set retry_args [lreplace $route_args [expr {[lsearch -exact $route_args -droute_end_iter] + 1}] \
-  [expr {[lsearch -exact $route_args -droute_end_iter] + 1}] 4]
-for {set attempt 1} {$attempt <= 2} {incr attempt} {
-  set markers [open $route_report]
-  set count [regexp -all {violation type:} [read $markers]]
-  close $markers
-  set again {}
-  foreach name [eco_marker_nets $route_report] {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || ![llength [$net getITerms]]} continue
-    dict set again $name $net
-  }
-  set open_nets 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      dict set again [$net getName] $net
-      incr open_nets
-    }
-  }
-  if {![dict size $again]} break
-  set start_again 0
-  foreach name [dict keys $again] {
-    if {[lsearch -exact $rerouted $name] < 0} {
-      lappend moved_start_nets $name
-      lappend rerouted $name
-      incr start_again
-    }
-  }
-  utl::warn FLW 979 "Counters ECO: $count markers and $open_nets open nets after the detailed route; [dict size $again] nets, $start_again of them unchanged start nets, are routed again."
-  global_route -start_incremental
-  dict for {name net} $again {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set term [lindex [$net getITerms] 0]
-    $term disconnect
-    $term connect $net
-  }
-  global_route -end_incremental
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      $net clearGuides
-    }
-  }
-  detailed_route {*}$retry_args
-}
-set moved_start_nets [lsort -unique $moved_start_nets]
-
-# Antennas, as in the route stage
-if {!([info exists ::env(SKIP_ANTENNA_REPAIR_POST_DRT)] && $::env(SKIP_ANTENNA_REPAIR_POST_DRT))
-    && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT]} {
-  for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr pass} {
-    repair_antennas
-    detailed_route {*}$route_args
-  }
-}
-check_antennas -report_file $::env(REPORTS_DIR)/6_counters_antennas.rpt
-
-if {![design_is_routed]} {
-  set unrouted {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      lappend unrouted [$net getName]
-    }
-  }
-  eco_save unrouted
-  utl::error FLW 977 "Counters ECO: [llength $unrouted] unrouted nets: [lrange $unrouted 0 19]"
-}
-foreach entry $ndr_nets {
-  lassign $entry net rule
-  $net setNonDefaultRule $rule
-}
+# State for the sessions that follow
+# The detailed router keeps its state from the first route in its session:
+# in trial 7 the routes of the marker nets that followed in the same session
+# left 43 markers, where sessions that read the database afresh cleared them
+# all. The later routes and the finish run in sessions of their own
+# (route_again.tcl, finish.tcl), and this session hands them what it knows.
 set markers [open $route_report]
 set route_violations [regexp -all {violation type:} [read $markers]]
 close $markers
 eco_log "Detailed route: $route_violations violations, [expr {([clock seconds] - $route_start) / 60}] min"
-eco_save 5_routed
-
-# Fill and supplies
-set new_rows {}
-foreach inst [$block getInsts] {
-  if {![dict exists $start_masters [$inst getName]]} {
-    set box [$inst getBBox]
-    dict lappend new_rows [$box yMin] [list [$box xMin] [$box xMax]]
+write_db $::env(RESULTS_DIR)/6_0_counters_route.odb
+eco_save 5_first_route
+set state [open $::env(RESULTS_DIR)/6_counters_state.tcl w]
+puts $state [list set summary_lines $summary_lines]
+puts $state [list set before $before]
+puts $state [list set changed_nets [lsort -unique $rerouted]]
+puts $state [list set ndr_rules [lmap entry $ndr_nets {list [[lindex $entry 0] getName] [[lindex $entry 1] getName]}]]
+puts $state [list set route_minutes [expr {([clock seconds] - $route_start) / 60}]]
+close $state
+file copy -force $route_report $::env(REPORTS_DIR)/6_counters_route_drc_0.rpt
+set open_nets 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open_nets
   }
 }
-set fill_restored 0
-set fill_removed 0
-foreach filler $start_fill {
-  lassign $filler name master x y orient
-  set width [[$db findMaster $master] getWidth]
-  set covered 0
-  if {[dict exists $new_rows $y]} {
-    foreach span [dict get $new_rows $y] {
-      if {[lindex $span 0] < $x + $width && [lindex $span 1] > $x} {
-        set covered 1
-        break
-      }
-    }
-  }
-  if {$covered} {
-    incr fill_removed
-    continue
-  }
-  set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-  incr fill_restored
-}
-filler_placement $::env(FILL_CELLS)
-eco_log "Fill: $fill_restored start fillers back in place, $fill_removed under new cells left out"
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-
-# Extraction in a session of its own, since extract_parasitics rewrites the
-# wires that it reads
-set script [open $::env(RESULTS_DIR)/6_1_fill_rcx.tcl w]
-puts $script "read_db $::env(RESULTS_DIR)/6_1_fill.odb"
-puts $script "define_process_corner -ext_model_index 0 X"
-puts $script "extract_parasitics -ext_model_file $::env(RCX_RULES)"
-puts $script "write_spef $::env(RESULTS_DIR)/6_1_fill.spef"
-close $script
-exec $::env(OPENROAD_EXE) -no_splash -exit -threads 1 $::env(RESULTS_DIR)/6_1_fill_rcx.tcl \
-  >& $::env(LOG_DIR)/6_0_counters_rcx.log
-file delete $::env(RESULTS_DIR)/6_1_fill_rcx.tcl
-read_spef -corner slow $::env(RESULTS_DIR)/6_1_fill.spef
-read_spef -corner fast $::env(RESULTS_DIR)/6_1_fill.spef
-set after [eco_figures after]
-
-# Cells and nets of the change
-set new_cells {}
-set resized {}
-set fill_added 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
-    if {![dict exists $start_masters $name]} {
-      incr fill_added
-    }
-    continue
-  }
-  if {![dict exists $start_masters $name]} {
-    lappend new_cells $inst
-  } elseif {[dict get $start_masters $name] ne $master} {
-    lappend resized $name
-  }
-}
-set kinds {}
-foreach inst $new_cells {
-  set master [[$inst getMaster] getName]
-  if {[regexp {^(BUF|HB)} $master]} {
-    set kind buffers
-  } else {
-    set kind logic
-  }
-  dict incr kinds $kind
-}
-set rerouted [lsort -unique $rerouted]
-
-# Summary
-set summary [open $::env(REPORTS_DIR)/6_counters_summary.rpt w]
-puts $summary "Counters ECO of $start_dir/6_final.odb\n"
-foreach line $summary_lines {
-  puts $summary $line
-}
-puts $summary ""
-puts $summary [format "%-32s %-40s %s" Figure Before After]
-foreach {check label unit} {
-  slew "Max slew at SS, pins" ps
-  capacitance "Max capacitance at SS, pins" fF
-  hold "Hold at FF, endpoints" ps
-  setup "Setup at SS, test inputs free" ps
-} {
-  set row [list $label]
-  foreach figures [list $before $after] {
-    lassign [dict get $figures $check] count slack pin value
-    if {$count == 0} {
-      lappend row "none over"
-    } elseif {$check in {slew capacitance}} {
-      lappend row "$count, worst $value $unit at $pin"
-    } else {
-      lappend row "$count, worst $slack $unit at $pin"
-    }
-  }
-  puts $summary [format "%-32s %-40s %s" {*}$row]
-}
-puts $summary [format "%-32s %-40s %s" "Worst setup, worst hold (ps)" \
-  "[dict get $before setup_worst], [dict get $before hold_worst]" "[dict get $after setup_worst], [dict get $after hold_worst]"]
-puts $summary ""
-puts $summary "Cells added: [llength $new_cells] ([dict get $kinds logic] logic, [expr {[dict exists $kinds buffers] ? [dict get $kinds buffers] : 0}] buffers and delay cells); start cells resized: [llength $resized]"
-puts $summary "Fill: $fill_restored start fillers back in place, $fill_removed under new cells left out, $fill_added new fillers in the gaps"
-puts $summary "Nets routed again: [llength $rerouted], of which [llength $moved_start_nets] unchanged start nets in the way of new wires: $moved_start_nets"
-puts $summary "Run time: [expr {([clock seconds] - $eco_start) / 60}] min"
-close $summary
-puts [exec cat $::env(REPORTS_DIR)/6_counters_summary.rpt]
-
-# Worst paths through the new cells
-set through [get_pins -quiet -of_objects [get_cells ${prefix}_*] -filter "direction == output"]
-report_checks -path_delay max -through $through -corner slow -format full_clock_expanded -fields {slew cap fanout} \
-  > $::env(REPORTS_DIR)/6_counters_paths.rpt
-report_checks -path_delay min -through $through -corner fast -format full_clock_expanded -fields {slew cap fanout} \
-  >> $::env(REPORTS_DIR)/6_counters_paths.rpt
+set left [open $::env(RESULTS_DIR)/6_counters_left.txt w]
+puts $left "$route_violations $open_nets"
+close $left

@@ -1,0 +1,152 @@
+Counters ECO: trials of the ECO stage
+=====================================
+
+Each trial ran ``make eco-counters`` on release 1.2's routed top (the timing
+ECO's ``6_final.odb``, md5 ddb573763278fb70cf434c91332ed92e, the same as in
+the release 1.2 run) on 8 threads, in the working tree. Every trial added
+the same 299 logic cells (192 AO221 at the value registers, 42 AND2 at the
+pipeline registers, 65 for the decode, the write data and the strobes and
+saturation of each counter), and the repair added 56 or 57 buffers for slew
+and one cell for setup, with no hold cell.
+
+Trial 1: names
+--------------
+
+A trial of ``frozen`` on the placed database stopped in Yosys:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\eco_counters_accepted_events_seen_0___SDFF_PP0_'
+   because a signal with the same name was already created
+
+Each new cell had the name of the net that it drives, which a Verilog
+netlist cannot hold. The cells now end in ``_gate``, and the pipeline
+registers' cells drop Yosys's ``$_SDFF_PP0_`` suffix. The trial was stopped
+in its detailed route.
+
+The same check on the repaired database (every filler taken out) gave
+``cells_added=357 cells_removed=0 cells_moved=0`` and failed only on an
+``except = ["FILLER*"]`` entry that matched no change: fillers are not cells
+to ``frozen``. The entry was taken out.
+
+Trial 2: markers against start nets, open two-pin nets
+------------------------------------------------------
+
+The incremental global route gave guides to the 645 new and changed nets,
+and the detailed route ran its ten passes in 27 minutes:
+
+.. code-block:: text
+
+   violations after each pass: 1576 446 410 269 196 176 148 133 126 121 120
+   [ERROR FLW-0977] Counters ECO: 27 unrouted nets: _05115_ _05153_ ...
+
+Of the 120 markers, 74 were shorts and 41 end-of-line or spacing markers,
+100 on M2 and 19 on M3, all between x = 65 and 90 um and y = 0 and 30 um.
+Most pair a new net with a start net (``_00652_`` with
+``eco_counters_stall_saturate``, ``net7116`` with
+``eco_counters_write_data_1``). The routed start nets keep no guides in the
+ECO's route, since with every guide kept the timing ECO's trial assigned
+tracks to all nets again, so the router cannot move a start wire that lies
+where a new wire must go. The 27 open nets are old D nets with two pins, the
+adder's output and the new AO221 placed beside it, which came out of the
+incremental global route with no guides.
+
+Trial 3: room around the new cells
+----------------------------------
+
+The new cells were legalized with two sites of padding on each side, in case
+the markers came from pins crowded together. The passes went
+``1501 467 358 257 185 143 132 121 109 104``: a little better, and the same
+kind of markers. The trial was stopped after its detailed route.
+
+Trial 4: start nets in the way routed again
+-------------------------------------------
+
+After the detailed route (the same ten passes, down to 100 markers, with 24
+open nets), every net named in a marker and every open net was to be routed
+again with guides of its own, 129 nets, 35 of them unchanged start nets. The
+stage stopped on the first of them:
+
+.. code-block:: text
+
+   [ERROR ODB-0372] Attempt to disconnect iterm input197/A of dont_touch net upd0_data[62]
+
+Port nets are held, so the ECO now releases a net's hold while it touches
+it, and saves the database after the first detailed route.
+
+Trial 5: the same on 14 threads
+-------------------------------
+
+On 14 threads, as ``make signoff`` runs it, the first detailed route gave the
+same count after every pass as on 8. The second route, on the 129 nets,
+made it worse:
+
+.. code-block:: text
+
+   violations after each pass: 568 195 172 140 121
+   [WARNING FLW-0979] Counters ECO: 121 markers and 59 open nets after the
+   detailed route; 137 nets, 6 of them unchanged start nets, are routed again.
+
+The trial was stopped. Each of the first 25 markers of that route lay on an
+AO221 cell: shorts a few tens of nanometres long on M2, where a wire reaches
+one of the cell's five input pins. The AO221 is placed where a filler stood,
+under the start's M2 wires, and its five pins in one cell leave too few
+access points. Routing the start nets again does not give them room either.
+
+Trial 6: two AO21 cells a bit
+-----------------------------
+
+Each value register's input takes two AO21 cells in place of the AO221: the
+first gives ``(keep and old) or top``, the second ``(load and data) or`` the
+first. Each has three input pins. The logic grows to 491 cells, inside the
+target of 954 with the repair's buffers.
+
+The detailed route went down to 37 markers (``1224 169 114 85 66 58 58 37
+37 37 37``), against 100 with the AO221, and left 22 two-pin nets open.
+Of the 37 markers, 31 lay on an AO21 and 6 on a repair buffer or a decode
+cell. The retry that touched the marker and open nets for another
+incremental global route gave the open nets no guides again (51 open after
+it), and the trial was stopped.
+
+A route of those 82 nets in a session of its own, on the database saved
+after the first detailed route, gave each net a guide over its pins' box
+and 2 um on M1 to M5 and ran four passes: ``375 11 7 6``, with no open net.
+A second such session on the 6 nets of the remaining markers gave ``37 11
+0``: no marker and no open net.
+
+Trial 7: guides over the pins, in the same session
+--------------------------------------------------
+
+The stage took the guides of the scratch sessions into its own session,
+after the same first detailed route (the same count after every pass as in
+trial 6, on 14 threads):
+
+.. code-block:: text
+
+   [WARNING FLW-0979] Counters ECO: 37 markers and 22 open nets after the
+   detailed route; 82 nets, 29 of them unchanged start nets, are routed again.
+   violations after each pass: 412 48 44 43
+   [WARNING FLW-0979] Counters ECO: 43 markers and 0 open nets after the
+   detailed route; 65 nets, 1 of them unchanged start nets, are routed again.
+   violations after each pass: 385 ... 43
+
+In the stage's own session the same guides gave 43 markers that did not
+move, where a session that read the database afresh gave 6 and then none.
+The detailed router keeps its own state from the first route in the
+session, and the difference was not traced further.
+
+The fill step then stopped the trial (``[ERROR DPL-0033] detailed placement
+checks failed``, 98,172 overlaps): the stage had put back 97,986 start
+fillers by name, and the filler placement then filled the core again over
+them. Since ``frozen`` does not count fillers, the stage now only fills
+again.
+
+The stage in three sessions
+---------------------------
+
+The stage now ends its first session after the first detailed route and
+saves the database with what the later sessions need. ``route_again.tcl``
+then routes the nets of the markers and the open nets, each with a guide
+over its pins, in a session of its own, at most three times while markers
+or open nets are left, and ``finish.tcl`` checks antennas, puts back the
+clock nets' non-default rules, fills, extracts and writes the summary.

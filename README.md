@@ -12,6 +12,11 @@ at 1.125 GHz (889 ps at SS) as a top level `vue` and a bank partition
 
 ![Routed top level with its eight banks, release 1.2](runs/signoff-release-1.2-vue.png)
 
+Release 1.3 changes the six status counters, which stop at 0xFFFFFFFF
+instead of wrapping and can be set by a write. It is made as an ECO on
+release 1.2's routed top (`eco/counters`), so release 1.2's RTL, bench,
+constraints and flow stay as they are.
+
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the plan review (`doc/design_review.rst`), the
 integration notes (`doc/integration.rst`) and the protocol models
@@ -19,77 +24,41 @@ integration notes (`doc/integration.rst`) and the protocol models
 
 ## Status
 
-**Release 1.2 is commit 004bf4d**, whose flow, constraints and RTL are those
-of commit 2264502 (later commits change documents only). One `make signoff`
-from a clean checkout of it took 130 minutes on 15 cores and printed
-`SIGNOFF PASS vue_bank: 28 passed` and `SIGNOFF PASS vue: 29 passed`. Flat
-timing of the whole design and every project check passed, `make handoff`
-wrote its 29 files, and `signoff run signoff/NAME.toml --release` printed
-`SIGNOFF PASS vue_bank: 29 passed` and `SIGNOFF PASS vue: 30 passed`
-(`signoff-release-1.2`; `runs/signoff.csv` comes from that run). Nothing
-stands in `signoff/pending`. Releases 1.0 (commit 1e4b6b8) and 1.1 (commit
-4f09336) stay buildable from their commits; each commit's `make signoff`
-runs the flat check of its own time.
+**Release 1.2 is commit 004bf4d** and is signed off. One `make signoff` from
+a clean checkout of it printed `SIGNOFF PASS vue_bank: 28 passed` and
+`SIGNOFF PASS vue: 29 passed`, flat timing of the whole design and every
+project check passed, and `--release` gave PASS 29 and 30
+(`signoff-release-1.2`, which also compares it with release 1.1).
 
-Release 1.2 clocks the registers that capture the update ports and
-`drn_ready` at the mean arrival or before it, so the whole flat design now
-meets hold at FF. The update ports' skid gates take a buffered clock (a
-repeater every 60 um, with as many of the tree builder's delay buffers
-bypassed), port capture leaves aim 10 ps early, and late port leaves get a
-branch of their own. The input ports' hold margin in the flow falls from 30
-to 10 ps, which takes the top's hold cells under release 1.1's target. The
-scan walk now takes its buffers in chain order, so that two builds of the
-top repeat, and the flat check judges every path of the whole design
-(`vue-port-clock`, `vue-port-clock-trials`, `vue-repeat`,
-`flat-whole-design`, `vue-rebuild-1.2`). The RTL, the outlines and the bank
-(byte-identical to release 1.1's) are unchanged.
+**Release 1.3 is not yet released** and is not signed off. Its ECO on
+release 1.2's routed top stands as follows (figures from the working tree
+of the commit that adds this text):
 
-| Item | Release 1.1 (`signoff-release-1.1`) | Release 1.2 (`signoff-release-1.2`) |
-|---|---|---|
-| Flat whole design, worst setup at SS | +5.17 ps | +7.33 ps |
-| Flat whole design, worst hold at FF | -2.09 ps (seven update-port inputs) | +1.10 ps (inside a bank) |
-| Flat bank port paths, worst setup at SS / hold at FF | +243.81 / +27.88 ps | +238.71 / +18.96 ps |
-| Update-port capture registers, routed, latest after the flat mean at FF | skid +27.03 ps, port +36.84 ps (`vue-port-clock`) | skid -0.55 ps, port +8.98 ps |
-| Top input-port hold margin in the flow | 30 ps | 10 ps |
-| Top hold cells, tree stage (scan / register / input ports) | 1,297 (323 / 131 / 843) | 828 (327 / 81 / 420) |
-| Top hold cells, routed (scan / register / input ports) | 1,462 (356 / 163 / 943) | 1,048 (345 / 172 / 531) |
-| Top ECO hold cells | 15 | 87 |
-| Bank hold cells, tree stage / routed | 407 / 422 | 407 / 422 |
-| Routed cells, top and eight banks, taps and fill aside | 187,911 | 187,644 |
-| Cell area, bank / top | 2,904.8 / 4,336.4 um2 | 2,904.8 / 4,312.9 um2 |
-| Wire length, bank / top | 134,830 / 450,297 um | 134,830 / 450,815 um |
-| Setup at SS, bank / top | +8.08 / +5.17 ps | +8.08 / +7.33 ps |
-| Hold at FF, bank / top | +1.10 / +3.10 ps | +1.10 / +2.81 ps |
-| Workload power at TT, bank / design | 17.94 / 158.4 mW | 17.94 / 158.3 mW |
-| Core skew, flat, SS / FF | 81.95 / 64.52 ps | 90.21 / 67.87 ps |
-| `make signoff`, clean checkout | 80 min | 130 min |
-
-The capture clock is the midpoint of early and late, as in the skew
-tables. Release 1.1's record quoted 72.69 ps for the same skid register,
-which is the hold path's derated late capture less its reference's derated
-early arrival; that figure was not measured on release 1.2. The top's hold
-cells in all, 1,135 with the ECO's, meet release 1.1's target of at most
-1,215 (a third of release 1.0's 3,646). Core skew grew by 8 ps at SS, inside
-its limit, because leaves that the port registers share with the register
-block, the counters and the control move early with them. The release run
-took 130 minutes against 80 for release 1.1's, most of it in the top's
-detailed route (29 minutes against about 20), on another machine of the
-same kind; the cause was not traced. Release 1.0 against 1.1, hold cells by
-class included, is in `signoff-release-1.1`.
-
-Two builds of the release land on the same databases. A second build of
-the top from the release run's placed database, on the same 14 threads in
-another folder, wrote byte-identical databases at every stage from the tree
-stage through the detailed route and the ECO; the SPEF and the GDS differ
-only in their dates. The bank's routed database was the same in release
-1.1, in the working-tree rebuild of 2264502 and in the release run, the
-last built from synthesis on another machine (`signoff-release-1.2`, `vue-repeat`). Before the scan
-walk's fix two builds of the top parted at the tree stage, with 163 and 155
-hold misses before the ECO.
+- The interface (section Counters) and the model give the new behaviour, a
+  review of that text and of the ECO plan added cases E1 to E11, and the
+  RTL and bench change is the patch `eco/counters/counters.patch`, which make
+  applies to a copy.
+- The patched copy passes `lock`, `design`, `bench` (twelve runs, 14.8 s),
+  `coverage` (99.68% lines, 99.63% branches) and `mutants` (28 of 30, 19 of
+  20) of `signoff/vue_counters.toml`, in CI as well.
+- Synthesis of the copy adds 477 cells and 46.4 um2 to release 1.2's, so the
+  ECO may add at most 954 cells (`eco-counters-size`).
+- `make eco-counters` starts from release 1.2's routed top, rebuilt here with
+  the same MD5 as in the release 1.2 run, and adds 491 logic cells and 67
+  repair buffers, with no start cell moved or removed. Its route is not yet clean: the
+  stage's own session left 43 DRC markers at the new cells' pins (trial 7),
+  where routing the nets in those markers again in sessions of their own
+  cleared them all in a scratch trial. The stage now routes them so
+  (`route_again.tcl`, `finish.tcl`), which has not yet run end to end
+  (`eco-counters-trials`).
+- The ECO's sign-off, flat timing and project checks on its design, `make
+  signoff` with the ECO, `make handoff` of its top and the release run have
+  not been run.
 
 The table below is release 1.2's. Every figure comes from its run
 (`signoff-release-1.2`, commit 004bf4d) unless another run is named. The RTL
-is frozen at commit add9b78 (see the plan, section RTL freeze).
+of release 1.2 is frozen at commit add9b78 (see the plan, section RTL
+freeze).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -113,7 +82,32 @@ is frozen at commit add9b78 (see the plan, section RTL freeze).
 | Coverage | 90% lines and branches | bank 100% and 100%; top 99.7% lines, 99.6% branches | sign-off `coverage`, `signoff-release-1.2` |
 | Mutants | 85% of 30, 70% of 20 | bank 96.7% (29 of 30) and 85% (17 of 20); top 93.3% (28 of 30) and 95% (19 of 20) | sign-off `mutants`, `signoff-release-1.2` |
 
+### Release 1.3 ECO targets
+
+Targets of the counters ECO, as far as they were measured. The ECO's own
+sign-off has not run, so no timing, power or layout figure of its design
+stands yet.
+
+| Item | Target | Measured | Run |
+|---|---|---|---|
+| ECO configuration | SIGNOFF PASS with `frozen`, `equiv`, `rtl`; `--release` PASS | `lock`, `design`, `bench`, `coverage`, `mutants` pass on the patched copy; the rest not run | `eco-counters-trials`, CI |
+| Start database | release 1.2's routed top by MD5 | ddb573763278fb70cf434c91332ed92e, equal (`make eco-counters-start`) | `eco-counters-trials` |
+| Start cells moved | 0 | 0 in `frozen` on the repaired database (trial 1) | `eco-counters-trials` |
+| Cells added | at most 954 (twice the 477 of synthesis) | 491 logic, 67 repair buffers, no hold cell (trial 7, before the route) | `eco-counters-size`, `eco-counters-trials` |
+| Nets rerouted | none outside the change | 846 new or changed nets; 29 unchanged start nets were routed again to clear markers in trial 7 | `eco-counters-trials` |
+| Bench | 12 runs under 40 s, passing on RTL and both netlists | 12 runs in 14.8 s on the RTL; netlists not run | CI |
+| Timing, power, flat design, skew, other targets of 1.2 | as release 1.2 | not run | |
+
 ## Open
+
+- Release 1.3: the ECO's route, sign-off and release run, as in Status. The
+  ECO routes unchanged start nets again where they block the new cells'
+  pins, so the target of no net outside the change rerouted is not met by
+  the stage as it stands.
+- The patched bench drives each port's last queued update, which release
+  1.2's bench lost without a failing check (Verilator evaluated both arms of
+  an if-else in the port driver). Release 1.2's bench in `tb/` is locked and
+  keeps the fault.
 
 - The early target applies by clock leaf, and the tree builder's leaves at
   the south edge mix the port registers with the register block, the
@@ -153,7 +147,7 @@ is in this repository.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function, coverage and mutants at both levels, bank flow through placement with its checks and early sign-off, top synthesis and its early sign-off, the RTL checks, model self-test |
-| `make signoff` | Every level rebuilt to GDS and signed off, then flat timing, the scan shift simulations, the target checks and the RTL checks (outside CI; 130 minutes on 15 cores from a clean checkout in `signoff-release-1.2`, 80 for release 1.1 and 163 for release 1.0; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | Every level rebuilt to GDS and signed off, then the counters ECO with its sign-off, then flat timing, the scan shift simulations, the target checks and the RTL checks of release 1.2 and of the ECO (not yet run with the ECO; outside CI; 130 minutes on 15 cores from a clean checkout in `signoff-release-1.2`, 80 for release 1.1 and 163 for release 1.0; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make rtl-checks` | Four-state simulation, latency and cache decision, each with its fault run |
 | `make check-scan-bank`, `check-scan-top` | Scan shift simulation of the routed netlists |
@@ -164,15 +158,18 @@ is in this repository.
 | `make top-eco` | The ECO stage on the routed top: late clock branches, the bank rows, setup and hold mended by threshold-voltage swaps, then one round of delay cells and clock-pin moves for what the swaps leave, with an incremental route of their nets (`TOP_ECO_CELLS=1`, `TOP_ECO_CELL_ROUNDS=1`); with `TOP_ECO_SWAPS_ONLY=0` it goes on to slew, capacitance and hold repair with a route of the changed nets, which has not yet routed to the end on a routed top (`vue-eco-trial`) |
 | `make bank-hold-census`, `top-hold-census` | Every hold cell of a level's tree-stage database (or routed one, `CENSUS_STAGE=6_final` / `TOP_CENSUS_STAGE=6_final`) by the class of path it serves, each pin timed before repair, after it and at FF alone (`hold-census`) |
 | `make bank-hold-trial`, `top-hold-trial` | The tree stage again on a copy of the placed level, with `TRIAL=name TRIAL_SETTINGS='...'`, then its census |
+| `make eco-counters-copy`, `eco-counters-synth`, `eco-counters-size` | The patched copy of the RTL and bench under `build/eco/counters/src`, its synthesis by the top's script, and the cells it adds (`eco-counters-size`) |
+| `make eco-counters` | The counters ECO on release 1.2's routed top (`eco/counters/eco.tcl`), as the flow variant `counters`, with a database saved after each step (`eco-counters-trials`) |
+| `make eco-counters-signoff`, `eco-counters-checks`, `eco-counters-start` | Its sign-off (`signoff/vue_counters.toml`), flat timing and the project checks on its design, and its start database against release 1.2's by MD5 |
 | `make handoff` | The hand-off views of both levels in `build/handoff` with a manifest, from the final databases, sign-off runs and flat timing (under a minute after `make signoff` in `signoff-release-1.2`) |
 | `make model` | The two Murphi models and their fault runs (outside CI, about 4 minutes) |
 
 `.ci/run` installs the packages it needs and calls `make ci`, which ends with
-a line `ci: N passed, N failed`. Its steps run side by side in four lanes of
-about eight cores in all: the function checks of each level, the bank's flow
-through placement with its checks and early sign-off, the top's synthesis
-and early sign-off on views of the bank's floorplan, and the RTL checks. Run
-one at a time on three threads each they took 43.6 minutes; with the lanes
-the whole of CI passed in 944 s (15.7 minutes, `ci: 10 passed, 0 failed`) on commit 7a46894, run with an empty HOME beside the two release sign-off runs, in 460 s on commit 1e4babe (the flow of 1.1), with an empty HOME, in 451 s on commit 451d101 (the ECO cells and the scan walk fault case), with an empty HOME, in 440 s on commit 9e2893a (release 1.1's records), with an empty HOME, in 811 s on commit ac2a15f (the new clock steps; run beside a top rebuild on 14 threads), with an empty HOME, in 500 s on commit 7619a7b (the release 1.2 candidate and its records), with an empty HOME, and in 634 s on commit 123e29b (release 1.2's records), with an empty HOME. Each flow stage keeps the content
-hashes of its inputs, so a new checkout reuses a build folder whose inputs
-have not changed.
+a line `ci: N passed, N failed`. Its steps run side by side in lanes of
+about eight cores in all: the function checks of each level and of the
+counters ECO's patched copy, the bank's flow through placement with its
+checks and early sign-off, the top's synthesis and early sign-off on views
+of the bank's floorplan, the patched copy's synthesis, and the RTL checks.
+CI passed with an empty HOME in 655 s on commit d2471bc (`ci: 13 passed, 0 failed`). Earlier times are in `ci`. Each flow stage keeps the content hashes
+of its inputs, so a new checkout reuses a build folder whose inputs have not
+changed.

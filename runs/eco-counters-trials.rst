@@ -150,3 +150,52 @@ then routes the nets of the markers and the open nets, each with a guide
 over its pins, in a session of its own, at most three times while markers
 or open nets are left, and ``finish.tcl`` checks antennas, puts back the
 clock nets' non-default rules, fills, extracts and writes the summary.
+
+Own checks on bad inputs
+------------------------
+
+Each of the ECO's own checks was seen to fail once on a bad input:
+
+.. code-block:: text
+
+   $ make eco-counters-start ECO_COUNTERS_START_MD5=00000000000000000000000000000000
+   eco-counters-start: FAIL, the start differs from release 1.2's        (exit 2)
+   $ eco/counters/picture.py BOXES_WITHOUT_NEW_CELLS OUT
+   picture.py: no new cell in BOXES_WITHOUT_NEW_CELLS                      (exit 1)
+   $ eco/counters/size.py FILE_WITHOUT_TOP FILE_WITHOUT_TOP
+   size.py: no section for module vue in FILE_WITHOUT_TOP                  (exit 1)
+
+``size.py`` also stopped on its first real input, whose cell lines did not
+add up to the module's total until it read the bank macro's line.
+
+Probe of the three sessions
+---------------------------
+
+``route_again.tcl`` and ``finish.tcl`` ran in a probe folder on the database
+of trial 6's first detailed route (the same as trial 7's), with the state
+that the first session hands over written by hand, so the list of changed
+nets was empty and the summary counts every routed net as a start net. The
+rounds gave the same counts as the scratch sessions:
+
+.. code-block:: text
+
+   Route again, round 1: 37 markers and 22 open nets before, 82 nets routed,
+     6 markers and 0 open nets after, 11 min
+   Route again, round 2: 6 markers and 0 open nets before, 6 nets routed,
+     0 markers and 0 open nets after, 10 min
+   Detailed route: 0 violations left, 48 min in all
+   Worst setup, worst hold (ps)     7.33, 2.81    0.65, 2.27
+   Cells added: 558 (491 logic, 67 buffers and delay cells); start cells resized: 0
+
+The route is clean, and no slew, capacitance, setup or hold miss is left in
+the flow's own view (both corners, one extraction). The worst setup path
+fell from +7.33 to +0.65 ps, and it is not one of the ECO's: it runs from
+``u_core_reset.bank_aligned_reset`` to ``u_control.done_seen[6]``, and the
+ECO hangs its reset gate on that register's own output net, the root of the
+reset's buffer tree, whose wire it then routes again. The ECO's own worst
+path has 47.78 ps (``clear_counters`` to ``u_drained.value[20]``), and the
+write data's paths 95.96 ps against the bridge's 889 ps bound. Of the 88
+nets that the rounds routed again, 34 are new and 54 were nets of the start
+(27 with names of the start's signal nets, and the rest repair buffers' and
+the changed D nets). The probe's database was not signed off, and the full
+``make eco-counters`` has not run with the three sessions.

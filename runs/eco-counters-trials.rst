@@ -194,8 +194,10 @@ fell from +7.33 to +0.65 ps, and it is not one of the ECO's: it runs from
 ECO hangs its reset gate on that register's own output net, the root of the
 reset's buffer tree, whose wire it then routes again. The ECO's own worst
 path has 47.78 ps (``clear_counters`` to ``u_drained.value[20]``), and the
-write data's paths 95.96 ps against the bridge's 889 ps bound. Of the 88
-nets that the rounds routed again, 34 are new and 54 were nets of the start
-(27 with names of the start's signal nets, and the rest repair buffers' and
-the changed D nets). The probe's database was not signed off, and the full
-``make eco-counters`` has not run with the three sessions.
+write data's paths 95.96 ps against the bridge's 889 ps bound. Of the 85
+nets that the rounds routed again, 28 are new, 27 are start nets whose pins
+the ECO changed, and 30 are start nets that the change does not touch
+(``_00443_``, ``net7116``, ``net9529`` and 27 more), routed again because
+their wires lay where a new wire had to reach a pin. The probe's database
+was not signed off, and the full ``make eco-counters`` has not run with the
+three sessions.

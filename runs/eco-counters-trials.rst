@@ -201,3 +201,11 @@ the ECO changed, and 30 are start nets that the change does not touch
 their wires lay where a new wire had to reach a pin. The probe's database
 was not signed off, and the full ``make eco-counters`` has not run with the
 three sessions.
+
+The probe's database, new logic cells in red and the repair's buffers in
+orange, over the whole top and over the south end of the spine (x = 50 to
+100 um, y = 0 to 45 um; ``make eco-counters-picture`` on a built ECO):
+
+.. image:: eco-counters-probe.png
+
+.. image:: eco-counters-probe-south.png

@@ -209,3 +209,32 @@ orange, over the whole top and over the south end of the spine (x = 50 to
 .. image:: eco-counters-probe.png
 
 .. image:: eco-counters-probe-south.png
+
+Trial 8: the whole stage in three sessions, reset from a leaf
+-------------------------------------------------------------
+
+The reset gate now takes the reset from the buffer of its tree nearest the
+counters (``net9343``, driven by ``place9357``, 23.4 um from the counters'
+middle), to leave the tree's root alone. ``make eco-counters`` on 14
+threads ran end to end in 44 minutes:
+
+.. code-block:: text
+
+   Detailed route: 34 violations, 20 min
+   Route again, round 1: 34 markers and 22 open nets before, 84 nets routed,
+     6 markers and 0 open nets after, 7 min
+   Route again, round 2: 6 markers and 0 open nets before, 6 nets routed,
+     0 markers and 0 open nets after, 9 min
+   Setup at SS, test inputs free    none over    2, worst -0.83 ps at u_counters.u_rmw.value[1]$_SDFF_PP0_/D
+   Worst setup, worst hold (ps)     7.33, 2.81   -0.83, 2.28
+   Cells added: 557 (491 logic, 66 buffers and delay cells); start cells resized: 0
+   Nets routed again: 877, of which 32 unchanged start nets in the way of new wires
+
+The route is clean, hold and slew are met, and the control's path is back
+in the flow's view. Two setup endpoints miss by up to 0.83 ps now, on the
+ECO's own path: the leaf buffer drives 57 loads (159 ps of slew), and the
+reset then runs through the whole decode (``counting``, ``counter_write``,
+``load``, ``keep``, ``saturate``, two buffers, two AO21), 8 gates after the
+leaf. The next change puts the reset gate at the end of the chain, on the
+saturate and load terms only, rather than at the head of the decode. This
+database was not signed off.

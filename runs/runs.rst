@@ -519,3 +519,13 @@ or DRC figure. Each row names its record in this folder.
      - 43
      - as trial 6; 29 unchanged start nets routed again; a fresh session on trial 6's route cleared every marker (scratch)
      - ``eco-counters-trials.rst``
+   * - Counters ECO, trial 8 (three sessions, reset from a leaf)
+     - ``vue``
+     - ECO to GDS (not signed off)
+     - -0.83 (flow view)
+     - n/a
+     - +2.28 (flow view)
+     - n/a
+     - 0
+     - 557 cells added (491 logic, 66 buffers); 877 nets routed again, 32 of them untouched start nets; 44 min
+     - ``eco-counters-trials.rst``

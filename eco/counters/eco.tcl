@@ -184,8 +184,34 @@ eco_cell AND4x1_ASAP7_75t_R address_middle [list A [lindex $address_n 5] B [lind
   C [lindex $address 3] D [eco_qn u_reg_core.acknowledge]] $address_middle $decode_near
 
 # Reset and clear win over a write
+# The reset is taken from the net of its buffer tree whose buffer stands
+# nearest the counters. A load on the register's own output, the root of
+# that tree, took the top's worst setup path (the reset into the control)
+# from +7.33 to +0.65 ps in the probe of the three-session stage.
+set counters_center [eco_center [concat {*}[lmap counter $counters {dict values [dict get $value_registers $counter]}]]]
+set reset_tap [eco_qn u_core_reset.bank_aligned_reset]
+set best_distance ""
+set nets [list $reset_tap]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set inst [$term getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL"} continue
+    lassign [eco_center [list $inst]] x y
+    set distance [expr {abs($x - [lindex $counters_center 0]) + abs($y - [lindex $counters_center 1])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best_distance $distance
+      set reset_tap $out
+    }
+    lappend nets $out
+  }
+}
+eco_log "Reset taken from [$reset_tap getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from the counters' middle"
 set counting [eco_net counting]
-eco_cell AND2x2_ASAP7_75t_R counting [list A [eco_qn u_core_reset.bank_aligned_reset] \
+eco_cell AND2x2_ASAP7_75t_R counting [list A $reset_tap \
   B [eco_qn u_reg_core.clear_counters]] $counting [list [dict get $found u_reg_core.clear_counters]]
 set counter_write [eco_net counter_write]
 eco_cell AND4x1_ASAP7_75t_R counter_write [list A $request_write B $address_high C $address_middle D $counting] \

@@ -44,13 +44,15 @@ of the commit that adds this text):
 - Synthesis of the copy adds 477 cells and 46.4 um2 to release 1.2's, so the
   ECO may add at most 954 cells (`eco-counters-size`).
 - `make eco-counters` starts from release 1.2's routed top, rebuilt here with
-  the same MD5 as in the release 1.2 run, and adds 491 logic cells and 67
+  the same MD5 as in the release 1.2 run, and adds 491 logic cells and 66
   repair buffers, with no start cell moved or removed. Its route is not yet clean: the
   stage's own session left 43 DRC markers at the new cells' pins (trial 7).
   The stage now routes the nets of the markers again in sessions of their
   own (`route_again.tcl`, `finish.tcl`), which on trial 6's first route in
-  a probe folder left no marker and no open net, with setup +0.65 ps and
-  hold +2.27 ps in the flow's view. The full stage has not yet run that way
+  a probe folder left no marker and no open net. The whole stage then ran
+  that way in 44 minutes (trial 8) with a clean route and hold +2.28 ps in
+  the flow's view, but two counter inputs miss setup by up to 0.83 ps on the
+  ECO's own decode, which the reset enters at its head
   (`eco-counters-trials`).
 - The ECO's sign-off, flat timing and project checks on its design, `make
   signoff` with the ECO, `make handoff` of its top and the release run have
@@ -94,10 +96,10 @@ stands yet.
 | ECO configuration | SIGNOFF PASS with `frozen`, `equiv`, `rtl`; `--release` PASS | `lock`, `design`, `bench`, `coverage`, `mutants` pass on the patched copy; the rest not run | `eco-counters-trials`, CI |
 | Start database | release 1.2's routed top by MD5 | ddb573763278fb70cf434c91332ed92e, equal (`make eco-counters-start`) | `eco-counters-trials` |
 | Start cells moved | 0 | 0 in `frozen` on the repaired database (trial 1) | `eco-counters-trials` |
-| Cells added | at most 954 (twice the 477 of synthesis) | 491 logic, 67 repair buffers, no hold cell (trial 7, before the route) | `eco-counters-size`, `eco-counters-trials` |
-| Nets rerouted | none outside the change | 846 new or changed nets; 30 untouched start nets routed again to clear markers (probe) | `eco-counters-trials` |
-| Route | no DRC marker | 43 markers (trial 7); 0 markers, 0 open nets (probe) | `eco-counters-trials` |
-| Top setup at SS, hold at FF | non-negative | +0.65 / +2.27 ps in the flow's view (probe, not signed off) | `eco-counters-trials` |
+| Cells added | at most 954 (twice the 477 of synthesis) | 557: 491 logic, 66 repair buffers, no hold cell (trial 8) | `eco-counters-size`, `eco-counters-trials` |
+| Nets rerouted | none outside the change | 877 in all, 32 of them untouched start nets routed again to clear markers (trial 8) | `eco-counters-trials` |
+| Route | no DRC marker | 0 markers, 0 open nets (trial 8) | `eco-counters-trials` |
+| Top setup at SS, hold at FF | non-negative | -0.83 / +2.28 ps in the flow's view (trial 8, not signed off) | `eco-counters-trials` |
 | Bench | 12 runs under 40 s, passing on RTL and both netlists | 12 runs in 14.8 s on the RTL; netlists not run | CI |
 | Timing, power, flat design, skew, other targets of 1.2 | as release 1.2 | not run | |
 
@@ -106,10 +108,9 @@ stands yet.
 - Release 1.3: the ECO's full run, sign-off and release run, as in Status.
   The ECO routes untouched start nets again where they block the new cells'
   pins (30 in the probe), so the target of no net outside the change
-  rerouted is not met by the stage as it stands. Its reset gate loads the
-  root net of the core reset's buffer tree, which takes the top's worst
-  setup from +7.33 to +0.65 ps in the flow's view; a tap on a leaf of that
-  tree next to the counters would leave it alone.
+  rerouted is not met by the stage as it stands. Two counter inputs miss
+  setup by up to 0.83 ps in the flow's view (trial 8), on the path from the
+  reset through the ECO's decode.
 - The patched bench drives each port's last queued update, which release
   1.2's bench lost without a failing check (Verilator evaluated both arms of
   an if-else in the port driver). Release 1.2's bench in `tb/` is locked and

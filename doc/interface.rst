@@ -121,6 +121,11 @@ withdraws ``valid`` or changes data before the handshake. Every output
 (``updN_ready``, ``drn_valid``, ``drn_data``, ``apb_*``) comes straight from a
 register, so it changes only after a rising edge of its own clock.
 
+The rules of sections Counters and Resets hold with ``clk`` at 889 ps and
+``pclk`` at 10 ns and are not specified for slower clocks. ``pclk`` may stop
+between accesses. ``clk`` may stop in ``IDLE``, and an access then waits until
+it runs again.
+
 Address mapping
 ---------------
 
@@ -200,8 +205,8 @@ state. Reset, ``INIT``, ``FLUSH`` and ``DRAIN`` all leave ingress closed.
      - Effect
    * - ``INIT``
      - ``IDLE``
-     - Writes ``INIT_VALUE`` into all 16,384 properties, then returns to ``IDLE``
-       (about 260 cycles)
+     - Writes ``INIT_VALUE`` into all 16,384 properties, then returns to ``IDLE``.
+       ``STATUS`` reads ``INIT`` for 262 cycles
    * - ``RUN``
      - ``IDLE``
      - Opens ingress. The engine stays in ``RUN`` until ``FLUSH``
@@ -227,7 +232,8 @@ taken in every state and never sets ``STATUS.ERR``, as ``CLEAR_COUNTERS``.
 
 A pass runs as ``INIT``, ``RUN``, updates, ``FLUSH``, ``DRAIN``. A pass that is
 drained without ``CLEAR`` keeps its properties, so ``RUN`` can continue it
-(for example a distance pass that is inspected half way). After reset the
+(for example a distance pass that is inspected half way). Each ``RUN``
+applies the ``CTRL.OP`` and ``WINDOW`` in force when it starts. After reset the
 SRAM contents are undefined until ``INIT``.
 
 Registers
@@ -330,8 +336,10 @@ The six counters are 32 bits. A counter's step in one cycle is the number of
 its events that reach it in that cycle, up to 4 for ``ACCEPTED`` and
 ``DROPPED`` (one for each port), up to 8 for ``MERGED`` and ``RMW`` (one for
 each bank), and up to 1 for ``STALL`` and ``DRAINED``. An event reaches its
-counter a few cycles after it happens and is added three edges later, so the
-count seen in a read lags the ports by a few cycles. A core reset,
+counter some cycles after it happens and is added three edges later. An
+update taken in cycle h counts in ``ACCEPTED`` or ``DROPPED`` from cycle h+5,
+later while its lane is held back, and a drain word taken in cycle h counts in
+``DRAINED`` from cycle h+4. A core reset,
 ``CLEAR_COUNTERS`` and a write of the counter's register set it, and nothing
 else does.
 
@@ -384,8 +392,8 @@ from a register. So a ``RUN`` opens the ports one cycle after the state reads
 ``RUN``, and after a ``FLUSH`` one more update per port can be taken, at the
 edge that ends cycle c. Such an update is applied before the flush ends. An update whose window does not
 match is taken, counted in ``DROPPED`` and discarded. Ready also falls when the
-engine runs out of room, which on uniformly random IDs at all four ports
-still leaves at least 3.0 updates taken per cycle on average. Four updates
+engine runs out of room, which on uniformly random IDs in the window at all
+four ports still leaves at least 3.0 updates taken per cycle on average. Four updates
 per cycle are taken as long as the four heads of the crossbar address
 four different banks and the banks have queue room.
 
@@ -421,10 +429,10 @@ Drain
 ``DRAIN`` sends words ``k`` = 0 to 8,191 in order. Word ``k`` holds the
 properties of window offsets ``2k`` (bits ``[31:0]``) and ``2k+1`` (bits
 ``[63:32]``). ``drn_valid`` stays high with stable data until the word is
-taken, and the DMA may hold ``drn_ready`` low for any time. With
-``CTRL.CLEAR`` set, every property is ``INIT_VALUE`` once the drain has ended.
-The drain ends, and the engine returns to ``IDLE``, a few cycles after word
-8,191 is taken.
+taken or a core reset closes the port, and the DMA may hold ``drn_ready`` low
+for any time. With ``CTRL.CLEAR`` set, every property is ``INIT_VALUE`` once
+the drain has ended. The drain ends, and ``STATUS`` reads ``IDLE`` from the
+fourth cycle after the one in which word 8,191 is taken.
 
 Resets
 ------
@@ -450,9 +458,11 @@ A reset of the core alone does not reset the APB side.
 
 APB reset (``presetn``). Both the assertion and the release of ``presetn``
 reach the APB-side logic through ``pclk`` registers, so all of that logic is
-reset at the same edge. ``apb_pready`` and ``apb_pslverr`` are low while the
-APB side is in reset. An access whose setup phase begins while the APB side
-is still in reset waits and then completes normally. The core keeps running. An access that the reset cuts
+reset at the same edge. ``apb_pready`` and ``apb_pslverr`` are low from the
+third ``pclk`` edge after ``presetn`` falls until the APB side leaves reset. A
+``presetn`` pulse of any width resets the whole APB side. An access whose
+setup phase begins while the APB side is still in reset waits and then
+completes normally. The core keeps running. An access that the reset cuts
 off is either performed whole by the core or not at all. It is never
 performed with part of its address or data.
 

@@ -534,8 +534,8 @@ at ``QUEUE_DEPTH`` against an empty queue.
 APB reset
 ~~~~~~~~~
 
-``presetn`` has its own synchronizer in the ``pclk`` domain, followed by a
-``pclk`` register. Both its assertion and its release reach all APB-side
+``presetn`` has its own synchronizer in the ``pclk`` domain, followed by two
+``pclk`` registers. Both its assertion and its release reach all APB-side
 flops at the same ``pclk`` edge. While the APB side is in reset,
 ``apb_pready`` and ``apb_pslverr`` are low and the core keeps running. With
 ``scan_mode`` high, both reset synchronizers pass the raw pins and the tester

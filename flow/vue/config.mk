@@ -110,11 +110,8 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 60}
 export ENABLE_DPO = 0
 
 # Clock tree
-# The banks' clock pins are fed by a trunk of our own (bank_clocks.tcl). The
-# register tree spans the whole spine, and buffers 150 um apart halved the
-# spread of its arrivals against the stock spacing.
+# The banks' clock pins are fed by a trunk of our own (bank_clocks.tcl).
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
-export CTS_BUF_DISTANCE = 150
 # The update ports' skid gates get repeaters every 60 um on their clock
 # (cts.tcl), and the registers that capture an input port aim 10 ps before
 # the others at SS (skew_trim.tcl, runs/vue-port-clock.rst). At 20 ps the

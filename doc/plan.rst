@@ -852,26 +852,31 @@ The routed top has no net for the carry out of a counter's adder, so the ECO
 keeps the adder and finds the carry from the top bit. A step is at most 8, so
 the sum wraps exactly when bit 31 falls from 1 to 0, and the ECO sets the
 counter to all ones when the register's bit 31 is 1 and the adder's bit 31 is
-0. Each register input then takes two AO21 cells, in which ``old`` is the
-net that drove the register's D pin in release 1.2 (0 under reset or clear,
-else the sum):
+0. Each register input then takes an OA21 and an AO21 cell, in which
+``old`` is the net that drove the register's D pin in release 1.2 (0 under
+reset or clear, else the sum):
 
 ==================  ========================================================
 Signal              Logic
 ==================  ========================================================
 ``idle_n``          ``not (reset or clear)``
 ``load``            serve, write, counter's address, ``idle_n``
-``top``             ``idle_n and not load and value[31] and not old[31]``
-``kept[i]``         ``(not load and old[i]) or top``
+``top``             ``idle_n and value[31] and not old[31]``
+``kept[i]``         ``(old[i] or top) and not load``
 ``value[i]`` D      ``(load and data[i]) or kept[i]``
 Pipeline D          ``old and not load``
 ==================  ========================================================
 
+``idle_n`` enters each counter's ``load`` and ``not load`` in their own
+three-input gates, after the shared decode, because the reset comes late
+from its buffer tree.
+
 The registers have only inverted outputs, so the ECO takes the write data,
 the address and the handshake registers' outputs through inverters and
-gates that suit that polarity. By hand count it adds 384 AO21 cells, 42
-AND2 cells for the pipeline registers, 32 inverters for the write data, four
-cells for each counter and about ten for the decode, about 490 cells before
+gates that suit that polarity. By hand count it adds 192 OA21 and 192 AO21
+cells, 42 AND2 cells for the pipeline registers, 32 inverters for the write
+data, five cells for each counter and about ten for the decode, about 490
+cells before
 buffering, against 477 cells (46.4 um2) that synthesis of the patched copy
 adds to release 1.2's netlist (``eco-counters-size``). The target is at most
 twice the synthesized difference, 954 cells. One AO221 a bit would do with

@@ -211,10 +211,10 @@ while {[llength $nets]} {
 }
 eco_log "Reset taken from [$reset_tap getName], [format %.1f [ord::dbu_to_microns $best_distance]] um from the counters' middle"
 set counting [eco_net counting]
-eco_cell AND2x2_ASAP7_75t_R counting [list A $reset_tap \
+eco_cell AND2x2_ASAP7_75t_L counting [list A $reset_tap \
   B [eco_qn u_reg_core.clear_counters]] $counting [list [dict get $found u_reg_core.clear_counters]]
 set counter_write [eco_net counter_write]
-eco_cell AND4x1_ASAP7_75t_R counter_write [list A $request_write B $address_high C $address_middle D $counting] \
+eco_cell AND3x1_ASAP7_75t_R counter_write [list A $request_write B $address_high C $address_middle] \
   $counter_write $decode_near
 
 # Write data, true polarity, once for all six counters
@@ -233,27 +233,34 @@ foreach counter $counters code {0 1 2 3 4 5} {
   set near [concat $registers [dict get $pipeline_registers $counter]]
 
   # Write strobe of this counter and its complement
+  # The reset and the clear enter last, in the strobe's own gate. Through
+  # the shared write decode and an inverter they gave trial 8 its worst
+  # setup path, 0.83 ps short at the value registers.
   set select {}
   foreach bit {0 1 2} {
     lappend select [expr {($code >> $bit) & 1 ? [lindex $address $bit] : [lindex $address_n $bit]}]
   }
+  set selected [eco_net ${counter}_selected]
+  eco_cell AND3x1_ASAP7_75t_R ${counter}_selected [list A [lindex $select 2] B [lindex $select 1] \
+    C [lindex $select 0]] $selected $near
   set load [eco_net ${counter}_load]
-  eco_cell AND4x1_ASAP7_75t_R ${counter}_load [list A $counter_write B [lindex $select 2] C [lindex $select 1] \
-    D [lindex $select 0]] $load $near
+  eco_cell AND3x1_ASAP7_75t_L ${counter}_load [list A $counter_write B $selected C $counting] $load $near
   set keep [eco_net ${counter}_keep]
-  eco_cell INVx1_ASAP7_75t_R ${counter}_keep [list A $load] $keep $near
+  eco_cell NAND3x1_ASAP7_75t_L ${counter}_keep [list A $counter_write B $selected C $counting] $keep $near
 
   # Saturation: the register's bit 31 is 1 and the adder's bit 31 is 0
+  # Outside a write, the value bits take the adder's bit or the saturation,
+  # so the strobe is not in this path.
   set top_bit [lindex $registers 31]
   set old_top [eco_data_net $top_bit]
   set wrapped [eco_net ${counter}_wrapped]
   eco_cell NOR2x1_ASAP7_75t_R ${counter}_wrapped [list A [eco_inverted_output $top_bit] B $old_top] \
     $wrapped [list $top_bit]
   set saturate [eco_net ${counter}_saturate]
-  eco_cell AND3x1_ASAP7_75t_R ${counter}_saturate [list A $counting B $keep C $wrapped] $saturate $registers
+  eco_cell AND2x2_ASAP7_75t_L ${counter}_saturate [list A $counting B $wrapped] $saturate $registers
 
   # Value registers
-  # Two AO21 cells a bit rather than one AO221: in trials 2 to 5 every
+  # An OA21 and an AO21 a bit rather than one AO221: in trials 2 to 5 every
   # marker that the detailed route could not clear lay on an AO221, whose
   # five input pins under the start's M2 wires left too few access points.
   foreach register $registers bit [lsort -integer [dict keys [dict get $value_registers $counter]]] {
@@ -261,7 +268,7 @@ foreach counter $counters code {0 1 2 3 4 5} {
     set kept [eco_net ${counter}_kept_$bit]
     set next [eco_net ${counter}_value_$bit]
     [$register findITerm D] disconnect
-    eco_cell AO21x1_ASAP7_75t_R ${counter}_kept_$bit [list A1 $keep A2 $old B $saturate] $kept [list $register]
+    eco_cell OA21x2_ASAP7_75t_R ${counter}_kept_$bit [list A1 $old A2 $saturate B $keep] $kept [list $register]
     eco_cell AO21x1_ASAP7_75t_R ${counter}_value_$bit [list A1 $load A2 [lindex $write_data $bit] B $kept] \
       $next [list $register]
     [$register findITerm D] connect $next
@@ -288,7 +295,7 @@ foreach bit [lsort -integer [dict keys [dict get $found write_data]]] net $write
 }
 global_connect
 set logic_cells [llength $added]
-eco_log "Logic: $logic_cells cells ($value_cells AO21 at value registers, $pipeline_cells AND2 at pipeline registers, [expr {$logic_cells - $value_cells - $pipeline_cells}] for the decode, the write data and each counter's strobe and saturation)"
+eco_log "Logic: $logic_cells cells ($value_cells OA21 and AO21 at value registers, $pipeline_cells AND2 at pipeline registers, [expr {$logic_cells - $value_cells - $pipeline_cells}] for the decode, the write data and each counter's strobe and saturation)"
 eco_save 1_logic
 
 # Legalize the new cells alone

@@ -32,6 +32,8 @@ ci:
 # flow, which needs only the bank's views, and the top's sign-off, which reads
 # the bank's verdict, follows both. The top of release 1.2 is then edited by
 # the counters ECO (eco/counters), which has a sign-off and checks of its own.
+# The top's global route is not repeatable to the byte on a loaded machine,
+# so the ECO's start is compared with release 1.2's by MD5 first.
 # The checks of each design run side by side.
 # Every step runs, and the target fails at the end if any of them did. signoff
 # itself exits 0 on OPEN, when each miss stands in signoff/pending. The run of
@@ -43,6 +45,7 @@ signoff:
 	$(MAKE) --no-print-directory bank-final bank-views NUM_CORES=14 || status=1; \
 	$(SIGNOFF) run signoff/vue_bank.toml -j 3 $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/vue_bank.log 2>&1 & bank=$$!; \
 	$(MAKE) --no-print-directory top-final top-eco NUM_CORES=14 || status=1; \
+	$(MAKE) --no-print-directory eco-counters-start || status=1; \
 	$(MAKE) --no-print-directory eco-counters NUM_CORES=14 || status=1; \
 	wait $$bank || status=1; \
 	tail -1 $(SIGNOFF_LOGS)/vue_bank.log; \

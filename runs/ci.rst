@@ -20,6 +20,8 @@ ac2a15f      the new clock steps, beside a top rebuild on 14        10 passed   
 123e29b      release 1.2's records                                  10 passed   634 s
 d2471bc      the counters ECO's copy, bench and CI steps            13 passed   655 s
 77eb89b      the counters ECO in three sessions, its records        13 passed   674 s
+740c3cc      interface figures and the ECO's reordered decode,      13 passed   695 s
+             beside a rebuild of release 1.2 on 14 threads
 ===========  =====================================================  ==========  =========
 
 From release 1.3 CI also makes the patched copy of the counters ECO, runs

@@ -238,3 +238,32 @@ reset then runs through the whole decode (``counting``, ``counter_write``,
 leaf. The next change puts the reset gate at the end of the chain, on the
 saturate and load terms only, rather than at the head of the decode. This
 database was not signed off.
+
+The start rebuilt on a new machine
+----------------------------------
+
+The build folder of trial 8 was gone, so ``make top-eco eco-counters-synth
+NUM_CORES=14`` rebuilt release 1.2 from an empty folder (20:51 to 22:24
+UTC), while CI ran beside it for 12 minutes. ``make eco-counters-start``
+then failed:
+
+.. code-block:: text
+
+   eco-counters-start: FAIL, the start differs from release 1.2's
+
+Every database up to the top's tree stage had release 1.2's MD5 (bank
+``6_final`` b1b9c21f, top ``4_cts`` 6710ff265efc), and the global route
+was the first that differed (``5_1_grt`` 10d414795bd4 against 403c23c8453a).
+Two runs of ``do-5_1_grt`` from the same ``4_cts.odb`` side by side, 14
+threads each, gave d109403d61e6 and 403c23c8453a. Their logs are the same
+line for line but for times and paths: the same pin-access patterns,
+overflow, repair counts and slack. The global route stage is therefore not
+repeatable to the byte when the machine is loaded, though what it reports
+is. The release 1.2 run and trial 8's rebuild had the machine to
+themselves.
+
+The run that gave release 1.2's ``5_1_grt.odb`` was put in the build
+folder, and the detailed route, fill and the rest of the stage ran from it
+with nothing beside them. ``5_2_route`` (30ecead02a8c) and ``5_route``
+(e5f5d93f0368) came out as in release 1.2, and so did the flow's
+``6_final`` and the timing ECO's (see below).

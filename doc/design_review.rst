@@ -335,8 +335,8 @@ current design, or says that it has not been run yet.
        ``DRAINED``, and says that ``MERGED``, ``RMW`` and ``STALL`` are exact
        after a write only with no update in flight.
      - Run ``counters`` (a write under traffic)
-     - pass on the RTL: run ``counters`` checks writes under traffic within the
-       bounds (netlists not run)
+     - pass: run ``counters`` checks writes under traffic within the bounds, on
+       the RTL and on both netlists (signoff-release-1.3)
    * - E2
      - medium
      - "The last three cycles" counted from the cycle after the write would
@@ -347,7 +347,8 @@ current design, or says that it has not been run yet.
        its ``CMD`` write. At the ports: updates before the access begins are
        lost, those after ``apb_pready`` rises are added.
      - Run ``counters``
-     - pass on the RTL: run ``counters`` (netlists not run)
+     - pass: run ``counters`` on the RTL and on both netlists
+       (signoff-release-1.3)
    * - E3
      - high
      - Step 3 took out all fill and step 6 put new fill back under new names,
@@ -359,8 +360,8 @@ current design, or says that it has not been run yet.
        is needed. Putting each start filler back by name failed, since the
        filler placement then filled over them (DPL-0033, trial 7).
      - Sign-off ``frozen`` on the ECO's database
-     - pass in part: ``frozen`` on the repaired database gave 0 cells removed
-       (eco-counters-trials); not run on a routed ECO
+     - pass: ``frozen`` on the routed ECO, 0 changes and 0 cells removed
+       (signoff-release-1.3)
    * - E4
      - medium
      - The ECO's sign-off configuration had none of its own targets, so nothing
@@ -368,7 +369,8 @@ current design, or says that it has not been run yet.
      - Goals on ``cells_added`` (954), ``cells_moved`` (0) and ``power_mw`` (1%
        over release 1.2).
      - Sign-off ``goals``
-     - not run: the ECO's goals wait for its first full sign-off
+     - pass: 559 cells added, none moved or removed, 158.32 mW
+       (signoff-release-1.3)
    * - E5
      - low
      - The repair's buffers were never legalized, and nothing repaired timing
@@ -377,7 +379,8 @@ current design, or says that it has not been run yet.
        says why no repair follows the route (290 ps of setup at the counters,
        added delay on every hold path, the bridge's bound on the write data).
      - Sign-off ``placement`` and ``slack``
-     - not run: the ECO has no clean route yet (eco-counters-trials)
+     - pass: ``placement`` and ``slack`` on the routed ECO, setup +6.19 ps,
+       hold +2.83 ps (signoff-release-1.3)
    * - E6
      - medium
      - No run of the verification plan covered counter writes, saturation, or a
@@ -388,8 +391,8 @@ current design, or says that it has not been run yet.
        ``CLEAR_COUNTERS`` under traffic. The model takes counter writes and
        stops at the top.
      - Run ``counters``, model self-test
-     - pass on the RTL: run ``counters`` and the model self-test (netlists not
-       run)
+     - pass: run ``counters`` on the RTL and on both netlists, and the model
+       self-test (signoff-release-1.3)
    * - E7
      - low
      - "Pipeline D = old and not load" empties the pipeline under a clear only
@@ -397,7 +400,8 @@ current design, or says that it has not been run yet.
      - The plan states that they are, as the release 1.2 RTL clears both
        pipeline registers under reset and clear.
      - Sign-off ``equiv`` against the patched synthesis
-     - not run: ``equiv`` waits for a routed ECO
+     - pass: ``equiv``, 5167 of 5167 registers proved equal
+       (signoff-release-1.3)
    * - E8
      - low
      - A counter write "without PSLVERR" contradicted the rule that every

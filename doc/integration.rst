@@ -9,15 +9,16 @@ places it, feeds it from bumps, clocks and resets it, and reaches its scan
 chains. What each port does is specified in "Polypody-VUE interface", and
 why the engine is built this way in "Polypody-VUE design plan".
 
-Both levels are signed off by one ``make signoff`` from a clean checkout
-(``signoff-release-1.2``, release 1.2), and the hand-off views come from that run's
-databases. Release 1.3 changes only the status counters (see the interface,
-section Counters), as an ECO on release 1.2's routed top: its outline, pins,
-clock tree and every placed cell are those of release 1.2, and ``make
-handoff`` takes the ECO's top (flow variant ``counters``) beside the same
-bank. Release 1.3 has not yet had its release run, so the figures below are
-release 1.2's. What is still open is listed at the end. Figures named by a run come from the record
-of that name under ``runs/``.
+Release 1.3 changes only the status counters (see the interface, section
+Counters), as an ECO on release 1.2's routed top. Its outline, pins, clock
+tree and every placed cell of release 1.2 stay, and ``make handoff`` takes
+the ECO's top (flow variant ``counters``) beside the same bank. Both levels
+and the ECO's top are signed off by ``make signoff``
+(``signoff-release-1.3``), and the hand-off views come from that run's
+databases. The clock and port figures below come from release 1.2's run
+(``signoff-release-1.2``) and hold for release 1.3 within 0.2 ps (core skew
+90.07 ps at SS and 67.83 ps at FF). What is still open is listed at the end.
+Figures named by a run come from the record of that name under ``runs/``.
 
 Outline and pins
 ----------------
@@ -293,7 +294,8 @@ with a manifest that gives each file's level, corner or mode, commit and
 hash. It builds no database itself. It stops unless each level's sign-off
 report judged the very database handed over and the bank's views were written
 from it, and it checks that each fast Liberty view is faster than its slow
-one. No hand-off has been built from the rebuilt top yet.
+one. Release 1.3's hand-off takes the ECO's top and its sign-off
+(``signoff-release-1.3``).
 
 =====================  =========================  ==================================================
 View                   Corners or modes           Contents
@@ -463,8 +465,8 @@ Open at hand-off
 Both levels pass sign-off, and ``signoff/pending`` is empty. Points for the
 integrator:
 
-* The top's hold slack is small (+2.81 ps at FF on a scan hop in the
-  crossbar heads, ``signoff-release-1.2``); the chip's clock must reach
+* The top's hold slack is small (+2.83 ps at FF on a scan hop in an
+  update port, ``signoff-release-1.3``); the chip's clock must reach
   the ``clk`` pin with the slew that the SDC assumes.
 * The input ports hold at FF with about 12 ps to spare in the top's own
   view: +12.05 ps on the update ports' data

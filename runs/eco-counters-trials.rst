@@ -267,3 +267,53 @@ folder, and the detailed route, fill and the rest of the stage ran from it
 with nothing beside them. ``5_2_route`` (30ecead02a8c) and ``5_route``
 (e5f5d93f0368) came out as in release 1.2, and so did the flow's
 ``6_final`` and the timing ECO's (see below).
+``make eco-counters-start`` then passed:
+
+.. code-block:: text
+
+   eco-counters-start: .../eco/6_final.odb md5 ddb573763278fb70cf434c91332ed92e, release 1.2 ddb573763278fb70cf434c91332ed92e
+   eco-counters-start: pass
+
+``make signoff`` now runs that comparison before the ECO stage, so a start
+that a loaded machine has built differently stops the release run there.
+
+Trial 9: the reset enters last
+------------------------------
+
+Trial 8's worst path ran from the reset through the shared write decode,
+each counter's strobe, its inverse and the saturation term. We took the
+reset and the clear out of the shared decode and put ``counting`` into
+each counter's strobe gate directly, once as ``load`` (AND3) and once as
+its inverse (NAND3), both in LVT. The saturation term no longer waits for
+the strobe: each value bit takes ``(old or top) and not load`` in an OA21,
+then the AO21 with the write data as before (the plan, section Release
+1.3 ECO). That is 6 more cells before repair, and 4 fewer repair buffers.
+``make eco-counters`` on 14 threads, with nothing beside it, took 46
+minutes:
+
+.. code-block:: text
+
+   Logic: 497 cells (384 OA21 and AO21 at value registers, 42 AND2 at pipeline registers,
+     71 for the decode, the write data and each counter's strobe and saturation)
+   Repair: 62 buffers for slew, capacitance and fanout, 0 for setup, 0 for hold
+   Detailed route: 27 violations, 19 min
+   Route again, round 1: 27 markers and 30 open nets before, 82 nets routed,
+     1 markers and 0 open nets after, 11 min
+   Route again, round 2: 1 markers and 0 open nets before, 2 nets routed,
+     0 markers and 0 open nets after, 9 min
+   Setup at SS, test inputs free    none over    none over
+   Worst setup, worst hold (ps)     7.33, 2.81   6.19, 2.11
+   Cells added: 559 (497 logic, 62 buffers and delay cells); start cells resized: 0
+   Nets routed again: 873, of which 26 unchanged start nets in the way of new wires
+
+In the flow's view the ECO's own paths now keep 42.70 ps of setup (from
+``u_reg_core.acknowledge`` to a pipeline register of ``RMW``) and 37.67 ps
+against the bridge's 889 ps bound on the write data, and the worst path of
+the design is again outside the ECO. The ``keep`` net of ``RMW`` reaches
+its pipeline registers through six repeaters, because those registers
+stand apart from its value registers. The route is clean after two rounds.
+Twenty-six untouched start nets were routed again to make room, so the
+goal of no rerouted net outside the change is still not met.
+
+.. image:: eco-counters-trial9-south.png
+   :alt: South end of the spine after trial 9, the new cells marked

@@ -529,3 +529,33 @@ or DRC figure. Each row names its record in this folder.
      - 0
      - 557 cells added (491 logic, 66 buffers); 877 nets routed again, 32 of them untouched start nets; 44 min
      - ``eco-counters-trials.rst``
+   * - Release 1.2 rebuilt on a new machine (start of the counters ECO)
+     - ``vue``
+     - global route, then GDS and the timing ECO
+     - +7.33
+     - 0
+     - +2.81
+     - as release 1.2
+     - 0
+     - first global route differed from release 1.2's by MD5 (same log figures); a second gave it, and every later database came out as release 1.2's
+     - ``eco-counters-trials.rst``
+   * - Counters ECO, trial 9 (reset enters each strobe last)
+     - ``vue``
+     - ECO to GDS
+     - +6.19 (flow view)
+     - n/a
+     - +2.11 (flow view)
+     - n/a
+     - 0
+     - 559 cells added (497 logic, 62 buffers); 873 nets routed again, 26 of them untouched start nets; 46 min
+     - ``eco-counters-trials.rst``
+   * - Release 1.3, make signoff with the ECO
+     - ``vue``, ``vue_bank``, ECO top
+     - sign-off, PASS 28 / 29 / 30
+     - +6.19
+     - 0
+     - +2.83
+     - n/a
+     - 0
+     - ECO top 4,363.4 um2 of cells, 28,179 cells; flat +6.19 / +1.10 ps
+     - ``signoff-release-1.3.rst``

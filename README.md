@@ -15,7 +15,9 @@ at 1.125 GHz (889 ps at SS) as a top level `vue` and a bank partition
 Release 1.3 changes the six status counters, which stop at 0xFFFFFFFF
 instead of wrapping and can be set by a write. It is made as an ECO on
 release 1.2's routed top (`eco/counters`), so release 1.2's RTL, bench,
-constraints and flow stay as they are.
+constraints and flow stay as they are and still rebuild its databases. The
+ECO adds 559 cells at the south end of the spine and leaves the bank and the
+floorplan as they were.
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the plan review (`doc/design_review.rst`), the
@@ -24,98 +26,78 @@ integration notes (`doc/integration.rst`) and the protocol models
 
 ## Status
 
-**Release 1.2 is commit 004bf4d** and is signed off. One `make signoff` from
-a clean checkout of it printed `SIGNOFF PASS vue_bank: 28 passed` and
-`SIGNOFF PASS vue: 29 passed`, flat timing of the whole design and every
-project check passed, and `--release` gave PASS 29 and 30
-(`signoff-release-1.2`, which also compares it with release 1.1).
+**Release 1.3 is signed off** at every level. `make signoff
+SIGNOFF_FLAGS=--record` printed `SIGNOFF PASS vue_bank: 28 passed`, `SIGNOFF
+PASS vue: 29 passed` (release 1.2's top) and `SIGNOFF PASS vue_counters: 30
+passed` (the ECO's top), and flat timing of the whole design and every
+project check passed on both tops (`signoff-release-1.3`). The databases
+were built on this machine from an empty build folder by `make top-eco`
+and `make eco-counters` at commits whose stage inputs are the release's;
+the top's global route had to be run a second time to give release 1.2's
+start (see Open), and `make signoff` then found every stage unchanged and
+ran the sign-off and checks. `make handoff` wrote the ECO's top and the
+bank, and `--release` gave PASS 29 (`vue_bank`), 30 (`vue`) and 31
+(`vue_counters`).
 
-**Release 1.3 is not yet released** and is not signed off. Its ECO on
-release 1.2's routed top stands as follows (figures from the working tree
-of the commit that adds this text):
+**Release 1.2 is commit 004bf4d** and stays signed off
+(`signoff-release-1.2`).
 
-- The interface (section Counters) and the model give the new behaviour, a
-  review of that text and of the ECO plan added cases E1 to E11, and the
-  RTL and bench change is the patch `eco/counters/counters.patch`, which make
-  applies to a copy.
-- The patched copy passes `lock`, `design`, `bench` (twelve runs, 14.8 s),
-  `coverage` (99.68% lines, 99.63% branches) and `mutants` (28 of 30, 19 of
-  20) of `signoff/vue_counters.toml`, in CI as well.
-- Synthesis of the copy adds 477 cells and 46.4 um2 to release 1.2's, so the
-  ECO may add at most 954 cells (`eco-counters-size`).
-- `make eco-counters` starts from release 1.2's routed top, rebuilt here with
-  the same MD5 as in the release 1.2 run, and adds 491 logic cells and 66
-  repair buffers, with no start cell moved or removed. Its route is not yet clean: the
-  stage's own session left 43 DRC markers at the new cells' pins (trial 7).
-  The stage now routes the nets of the markers again in sessions of their
-  own (`route_again.tcl`, `finish.tcl`), which on trial 6's first route in
-  a probe folder left no marker and no open net. The whole stage then ran
-  that way in 44 minutes (trial 8) with a clean route and hold +2.28 ps in
-  the flow's view, but two counter inputs miss setup by up to 0.83 ps on the
-  ECO's own decode, which the reset enters at its head
-  (`eco-counters-trials`).
-- The ECO's sign-off, flat timing and project checks on its design, `make
-  signoff` with the ECO, `make handoff` of its top and the release run have
-  not been run.
-
-The table below is release 1.2's. Every figure comes from its run
-(`signoff-release-1.2`, commit 004bf4d) unless another run is named. The RTL
-of release 1.2 is frozen at commit add9b78 (see the plan, section RTL
-freeze).
+The table below is release 1.3's. Every figure comes from its run
+(`signoff-release-1.3`) unless another run is named. Figures of the bank
+are release 1.2's, since the bank is byte for byte the same.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +8.08 ps; top +7.33 ps | `signoff-release-1.2` |
-| Hold | met at FF | bank +1.10 ps in both modes; top +2.81 ps at FF in both modes | `signoff-release-1.2` |
-| Port skew | within 5% of the period (44.45 ps) of the mean | bank 33.6 ps, top 32.7 ps, both at FF | `signoff-release-1.2` |
+| Core clock | 889 ps at SS, 0.63 V, 100 C | bank setup +8.08 ps; top +6.19 ps | `signoff-release-1.3` |
+| Hold | met at FF | bank +1.10 ps in both modes; top +2.83 ps at FF in both modes | `signoff-release-1.3` |
+| Port skew | within 5% of the period (44.45 ps) of the mean | bank 33.6 ps, top 32.6 ps, both at FF | `signoff-release-1.3` |
 | Sustained throughput | at least 3.0 updates per cycle | 3.254 (`FIGURE updates_per_cycle`, workload run) | sign-off bench |
 | Peak throughput | 4 updates per cycle | 4 per cycle for 500 cycles (peak run) | `make bench` |
 | Latency, port register to queue write | at most 7 cycles | 6 cycles on every port and bank | `make check-latency` |
 | Cache decision | one cycle | 222 of 222 back-to-back repeats merged | `make check-cache-decision` |
-| Size | about 186,000 cells, 32 SRAMs | 187,644 routed cells over the top and eight banks (taps and fill aside), 32 SRAMs | `make check-targets`, `signoff-release-1.2` |
+| Size | about 186,000 cells, 32 SRAMs | 188,203 routed cells over the top and eight banks (taps and fill aside), 32 SRAMs | `make check-targets`, `signoff-release-1.3` |
 | Bank utilization | 52% at the start, about 2:1 | 51.9% at floorplan, 74.736 x 149.04 um | `vue_bank-signoff`, `signoff-release-1.2` |
-| Channels between partitions | at most 12 um | 4.32 to 6.48 um | `make check-targets`, `signoff-release-1.2` |
-| SLVT share | at most 32% | 11.7% over both levels, routed (21,880 of 187,644 cells) | `make check-targets`, `signoff-release-1.2` |
-| Scan chains | at most 500 flops | bank 7 x 449, top 13 chains of at most 424; shift simulation passes on both routed netlists | `signoff-release-1.2` |
-| Core skew | at most 100 ps | 90.21 ps at SS, 67.87 ps at FF over both levels | `signoff-release-1.2` |
-| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.40% VDD, 0.41% VSS; top 1.29% VDD, 1.15% VSS; sum 1.70% | `signoff-release-1.2` |
-| SRAM power | at least 3.5 mW each | 3.509 mW (estimate on the abstract model) | `make check-targets`, `signoff-release-1.2` |
-| Flat setup and hold | non-negative | whole design +7.33 ps at SS and +1.10 ps at FF; every bank port path of every instance met (worst setup +238.71 ps at SS, hold +18.96 ps at FF) | `signoff-release-1.2` |
+| Channels between partitions | at most 12 um | 4.32 to 6.48 um | `make check-targets`, `signoff-release-1.3` |
+| SLVT share | at most 32% | 11.6% over both levels, routed (21,880 of 188,203 cells) | `make check-targets`, `signoff-release-1.3` |
+| Scan chains | at most 500 flops | bank 7 x 449, top 13 chains of at most 424; shift simulation passes on both routed netlists | `signoff-release-1.3` |
+| Core skew | at most 100 ps | 90.07 ps at SS, 67.83 ps at FF over both levels | `signoff-release-1.3` |
+| Static IR drop | at most 3% (bank 0.5%, top 2.5%) | bank 0.40% VDD, 0.41% VSS; top 1.29% VDD, 1.15% VSS; sum 1.70% | `signoff-release-1.3` |
+| SRAM power | at least 3.5 mW each | 3.509 mW (estimate on the abstract model) | `make check-targets`, `signoff-release-1.3` |
+| Flat setup and hold | non-negative | whole design +6.19 ps at SS and +1.10 ps at FF; every bank port path of every instance met (worst setup +238.71 ps at SS, hold +18.96 ps at FF) | `signoff-release-1.3` |
 | Four-state outputs after reset | none unknown | 479 signals known from 48 cycles after reset | `make check-four-state` |
-| Coverage | 90% lines and branches | bank 100% and 100%; top 99.7% lines, 99.6% branches | sign-off `coverage`, `signoff-release-1.2` |
-| Mutants | 85% of 30, 70% of 20 | bank 96.7% (29 of 30) and 85% (17 of 20); top 93.3% (28 of 30) and 95% (19 of 20) | sign-off `mutants`, `signoff-release-1.2` |
+| Coverage | 90% lines and branches | bank 100% and 100%; top 99.7% lines, 99.6% branches (patched RTL) | sign-off `coverage`, `signoff-release-1.3` |
+| Mutants | 85% of 30, 70% of 20 | bank 96.7% (29 of 30) and 85% (17 of 20); top 93.3% (28 of 30) and 95% (19 of 20) | sign-off `mutants`, `signoff-release-1.3` |
 
 ### Release 1.3 ECO targets
 
-Targets of the counters ECO, as far as they were measured. The ECO's own
-sign-off has not run, so no timing, power or layout figure of its design
-stands yet.
-
 | Item | Target | Measured | Run |
 |---|---|---|---|
-| ECO configuration | SIGNOFF PASS with `frozen`, `equiv`, `rtl`; `--release` PASS | `lock`, `design`, `bench`, `coverage`, `mutants` pass on the patched copy; the rest not run | `eco-counters-trials`, CI |
-| Start database | release 1.2's routed top by MD5 | ddb573763278fb70cf434c91332ed92e, equal (`make eco-counters-start`) | `eco-counters-trials` |
-| Start cells moved | 0 | 0 in `frozen` on the repaired database (trial 1) | `eco-counters-trials` |
-| Cells added | at most 954 (twice the 477 of synthesis) | 557: 491 logic, 66 repair buffers, no hold cell (trial 8) | `eco-counters-size`, `eco-counters-trials` |
-| Nets rerouted | none outside the change | 877 in all, 32 of them untouched start nets routed again to clear markers (trial 8) | `eco-counters-trials` |
-| Route | no DRC marker | 0 markers, 0 open nets (trial 8) | `eco-counters-trials` |
-| Top setup at SS, hold at FF | non-negative | -0.83 / +2.28 ps in the flow's view (trial 8, not signed off) | `eco-counters-trials` |
-| Bench | 12 runs under 40 s, passing on RTL and both netlists | 12 runs in 14.8 s on the RTL; netlists not run | CI |
-| Timing, power, flat design, skew, other targets of 1.2 | as release 1.2 | not run | |
+| ECO configuration | SIGNOFF PASS with `frozen`, `equiv`, `rtl`; `--release` PASS | PASS, 30 passed, `frozen`, `equiv`, `rtl` and `gatesim` among them | `signoff-release-1.3` |
+| Start database | release 1.2's routed top by MD5 | ddb573763278fb70cf434c91332ed92e, equal, after a second global route (`make eco-counters-start`) | `eco-counters-trials` |
+| Start cells moved, removed, resized | 0 | 0, 0, 0 | `signoff-release-1.3` |
+| Ports, pins, outline, clock tree, placement | unchanged | 0 changes in `frozen` | `signoff-release-1.3` |
+| Cells added | at most 954 (twice the 477 of synthesis) | 559: 497 logic, 62 repair buffers, no hold cell | `eco-counters-size`, `signoff-release-1.3` |
+| Workload power | at most 159.89 mW (1% over release 1.2) | 158.32 mW | `signoff-release-1.3` |
+| Nets rerouted | none outside the change | 873 in the stage's count, 26 of them untouched start nets routed again to make room (not met) | `eco-counters-trials` |
+| Route | no DRC marker | 0 markers, 0 open nets, DRC and LVS pass | `signoff-release-1.3` |
+| Bench | 12 runs, passing on RTL and both netlists | 12 runs in 16.0 s on the RTL; `gatesim` passes on the patched synthesis and the ECO's netlist | `signoff-release-1.3` |
 
 ## Open
 
-- Release 1.3: the ECO's full run, sign-off and release run, as in Status.
-  The ECO routes untouched start nets again where they block the new cells'
-  pins (30 in the probe), so the target of no net outside the change
-  rerouted is not met by the stage as it stands. Two counter inputs miss
-  setup by up to 0.83 ps in the flow's view (trial 8), on the path from the
-  reset through the ECO's decode.
+- The top's global route is not repeatable to the byte on a loaded machine:
+  three runs from one tree stage gave three different `5_1_grt.odb`, with
+  the same log figures, and only one of them was release 1.2's
+  (`eco-counters-trials`). A rebuild may therefore give another start than
+  release 1.2's, which `make signoff` stops on (`eco-counters-start`);
+  the global route must then be run again. The cause inside the tool was
+  not found.
+- The ECO routes 26 untouched start nets again where they block the new
+  cells' pins, so the target of no net outside the change rerouted is not
+  met.
 - The patched bench drives each port's last queued update, which release
   1.2's bench lost without a failing check (Verilator evaluated both arms of
   an if-else in the port driver). Release 1.2's bench in `tb/` is locked and
   keeps the fault.
-
 - The early target applies by clock leaf, and the tree builder's leaves at
   the south edge mix the port registers with the register block, the
   counters and the control, which move early with them (31 ps before the
@@ -154,7 +136,7 @@ is in this repository.
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: function, coverage and mutants at both levels, bank flow through placement with its checks and early sign-off, top synthesis and its early sign-off, the RTL checks, model self-test |
-| `make signoff` | Every level rebuilt to GDS and signed off, then the counters ECO with its sign-off, then flat timing, the scan shift simulations, the target checks and the RTL checks of release 1.2 and of the ECO (not yet run with the ECO; outside CI; 130 minutes on 15 cores from a clean checkout in `signoff-release-1.2`, 80 for release 1.1 and 163 for release 1.0; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
+| `make signoff` | Every level rebuilt to GDS and signed off, then the counters ECO with its sign-off, then flat timing, the scan shift simulations, the target checks and the RTL checks of release 1.2 and of the ECO (outside CI; 130 minutes on 15 cores from a clean checkout in `signoff-release-1.2`; 88 minutes with every database already built in `signoff-release-1.3`; `SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make bench` | `signoff run --only lock,design,bench` at both levels |
 | `make rtl-checks` | Four-state simulation, latency and cache decision, each with its fault run |
 | `make check-scan-bank`, `check-scan-top` | Scan shift simulation of the routed netlists |

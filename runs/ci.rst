@@ -22,6 +22,7 @@ d2471bc      the counters ECO's copy, bench and CI steps            13 passed   
 77eb89b      the counters ECO in three sessions, its records        13 passed   674 s
 740c3cc      interface figures and the ECO's reordered decode,      13 passed   695 s
              beside a rebuild of release 1.2 on 14 threads
+64e3579      release 1.3's records                                  13 passed   703 s
 ===========  =====================================================  ==========  =========
 
 From release 1.3 CI also makes the patched copy of the counters ECO, runs

@@ -68,7 +68,8 @@ target checks (SRAM power 3.509 mW at the lowest, routing layers, M6 bands
 with 77.2% of the tracks free, bank placement and orientation, channels
 4.320 to 6.480 um, spine 30.024 um, pins) and the RTL checks with their
 fault runs, on release 1.2's RTL and on the patched copy. ``make handoff``
-wrote 29 files with ``MANIFEST.tsv`` from the ECO's top; both
+wrote 29 files with ``MANIFEST.tsv`` from the ECO's top, and again on
+the committed records (commit 64e3579 in the manifest, 4 minutes); both
 clock-to-output checks passed (``vue_bank`` 0.60, ``vue`` 0.66 of the slow
 figure, limit 0.80).
 

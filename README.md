@@ -159,6 +159,6 @@ about eight cores in all: the function checks of each level and of the
 counters ECO's patched copy, the bank's flow through placement with its
 checks and early sign-off, the top's synthesis and early sign-off on views
 of the bank's floorplan, the patched copy's synthesis, and the RTL checks.
-CI passed with an empty HOME in 695 s on commit 740c3cc (`ci: 13 passed, 0 failed`). Earlier times are in `ci`. Each flow stage keeps the content hashes
+CI passed with an empty HOME in 703 s on commit 64e3579 (`ci: 13 passed, 0 failed`). Earlier times are in `ci`. Each flow stage keeps the content hashes
 of its inputs, so a new checkout reuses a build folder whose inputs have not
 changed.
